@@ -122,6 +122,11 @@ set_output_delay {*}$outside -min 0 $memory_outputs
 # core_clk: scan enable and core chains
 set_input_delay {*}$outside -max [expr {0.10 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+if {$sdc_use eq "flow"} {
+  # In the flow alone, give scan_en nine core cycles (9.37 ns) for setup and keep its hold check on the launching edge. The functional mode holds scan_en at 0, and it changes only between shift and capture, under the 10 ns clocks of the shift mode, so nine core cycles are shorter than any window that it has. Reasoning in the constraints document, section on the flow's SDC.
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
+}
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $scan_core_inputs
 set_input_delay {*}$outside -min 0 $scan_core_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $core_period}] $scan_core_outputs

@@ -235,8 +235,9 @@ them synchronized.
 Exceptions
 ----------
 
-No level has a multicycle path, a disabled timing arc or a clock group, and no
-false path removes a setup check.
+No sign-off SDC has a multicycle path, a disabled timing arc or a clock group,
+and no false path removes a setup check. The top's flow SDC alone has one
+multicycle path, from ``scan_en`` (see the section on the flow's own SDC below).
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +374,27 @@ the RTL stops passing constants across the partition edge. The partitions'
 ``scan_out`` bits are driven by their chains since the flow stitches them.
 
 The flow's own SDC leaves ``scan_en`` free and times it with the core clock,
-so that the shift paths get hold repair. At the top this makes ``scan_en``
+so that the shift paths get hold repair. At the top this made ``scan_en``
 the worst setup path of the flow's repair (-404 ps after the tree of the
 first routing pass), although neither sign-off mode times it at that speed:
-``func`` holds it at 0 and ``shift`` runs both clocks at 10 ns. It holds the
-top's repair back from the real paths and is to be relaxed in the flow alone.
+``func`` holds it at 0 and ``shift`` runs both clocks at 10 ns. It held the
+top's repair back from the real paths.
+
+The top's flow SDC (``LLC_SDC_USE=flow`` only) therefore gives the paths from
+``scan_en`` a multicycle of nine core cycles for setup and keeps their hold
+check on the launching edge (``-hold 8``). The reasoning, which stands in for
+a proof:
+
+1. ``scan_en`` is an input of the slice with no logic inside the slice that
+   drives it; it is a mode pin of the tester or the chip's test controller.
+2. In the functional mode it is 0 for the whole of operation (the ``func``
+   SDC holds it there by case analysis), so no functional path starts at it.
+3. It changes only between the shift and the capture phase of a scan test,
+   and the shift mode runs both clocks at 10 ns. From a change of
+   ``scan_en`` to the next capturing edge there is at least one shift period.
+4. Nine core cycles are 9.37 ns, less than that period, so the flow's check
+   is stricter than any window that ``scan_en`` has; the hold check is the
+   flow's usual one.
+
+The partitions keep ``scan_en`` at the core clock in the flow, because they
+meet it there. The sign-off SDCs have no such exception.

@@ -1,5 +1,8 @@
 # Repair after the tree
 
+# Order each scan chain by leaf clock net, so that chain links need no hold buffers
+source $::env(COMMON_DIR)/scan_reorder.tcl
+
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(LEVEL_SDC_FILE)
