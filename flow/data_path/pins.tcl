@@ -36,3 +36,17 @@ lassign [macro_size fakeregfile_64x64] macro_width macro_height
 set band_top [expr {double([$core yMax]) / $dbu - $macro_height - $::env(MACRO_HALO)}]
 set_io_pin_constraint -region [format "left:0-%.3f" $band_top] -pin_names [port_names ring_in_*]
 set_io_pin_constraint -region [format "right:0-%.3f" $band_top] -pin_names [port_names ring_out_*]
+
+# Keep the north pins off the macros, which sit flush with the north edge
+# A pin over a macro reaches the logic only past the macro's blocked layers: the global
+# router counted 73 of its 293 overflows in tiles without capacity along the north edge,
+# over macros, where the pin placer had put 158 of the 467 north pins.
+set excluded 0
+foreach macro [macros_of_master fakeregfile_64x64] {
+  set box [$macro getBBox]
+  set west [expr {double([$box xMin]) / $dbu - $::env(MACRO_HALO)}]
+  set east [expr {double([$box xMax]) / $dbu + $::env(MACRO_HALO)}]
+  append ::env(PLACE_PINS_ARGS) [format " -exclude top:%.3f-%.3f" $west $east]
+  incr excluded
+}
+puts "Kept the north pins off $excluded macros"

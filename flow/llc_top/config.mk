@@ -8,7 +8,9 @@ export COMMON_DIR := $(PROJECT_ROOT)/flow/common
 export LEVEL_DIR := $(PROJECT_ROOT)/flow/llc_top
 
 # Runs
-export NUM_CORES = 4
+# Eight threads: detailed routing of the first pass took 82 minutes for its first
+# iteration on four
+export NUM_CORES = 8
 export OR_SEED = 7411
 export SYNTH_REPEATABLE_BUILD = 1
 
