@@ -50,9 +50,13 @@ cts-$(1): $(BUILD_DIR)/$(1)/cts.done
 route-$(1): $(BUILD_DIR)/$(1)/route.done
 final-$(1): $(BUILD_DIR)/$(1)/final.done
 
+# The lines that name the config files are left out of the comparison: the values and
+# file digests above them are the stage's inputs, wherever a value is set.
 $(BUILD_DIR)/$(1)/%.fingerprint: FORCE
 	@$$(call flow,$(1)) fingerprint STAGE=$$* FINGERPRINT=$$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs of $$* changed"; fi
+	@grep -v '^# config ' $$@.new > $$@.new.inputs; grep -sv '^# config ' $$@ > $$@.inputs; \
+	if cmp -s $$@.new.inputs $$@.inputs; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs of $$* changed"; fi; \
+	rm -f $$@.new.inputs $$@.inputs
 
 $(BUILD_DIR)/$(1)/synth.done: $(BUILD_DIR)/$(1)/synth.fingerprint
 	@echo "$(1): synthesis"
