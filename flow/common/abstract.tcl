@@ -14,19 +14,20 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# Read the constraints without driving cells
-# write_timing_model would count the clock port's driver into every arc.
-set ::env(LLC_SDC_USE) views
+# Read the parasitics, then the constraints without driving cells
+# The SDC picks the budgets' reference pin from the clock arrivals that it finds, so the
+# wires come first. write_timing_model would count the clock port's driver into every arc.
 set routed [expr { $::env(ABSTRACT_SOURCE) == "6_final" }]
-set ::clock_tree_built [expr { $::env(ABSTRACT_SOURCE) in {4_cts 5_1_grt 5_route 6_final} }]
-read_sdc $::env(ABSTRACT_SDC_FILE)
-if { $::clock_tree_built } {
-  set_propagated_clock [all_clocks]
-}
 if { $routed } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
+}
+set ::env(LLC_SDC_USE) views
+set ::clock_tree_built [expr { $::env(ABSTRACT_SOURCE) in {4_cts 5_1_grt 5_route 6_final} }]
+read_sdc $::env(ABSTRACT_SDC_FILE)
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
 }
 
 # Drop the source latency, which write_timing_model would add to the arcs

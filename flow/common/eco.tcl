@@ -4,10 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
 # Time with the routed parasitics and the tree as built
+# The parasitics come before the SDC, which picks the budgets' reference pin from the
+# clock arrivals that it finds.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

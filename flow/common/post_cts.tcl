@@ -4,9 +4,13 @@
 source $::env(COMMON_DIR)/scan_reorder.tcl
 
 # Read the constraints again, so that the port budgets count from the built tree
+# The parasitics come first: the SDC picks the register nearest the mean clock arrival
+# as the budgets' reference pin, and without wires it picked one in the data path that
+# the wires then made 9 ps earlier at the fast corner than the one picked with them,
+# which took 9 ps of hold slack from every input port.
+log_cmd estimate_parasitics -placement
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(LEVEL_SDC_FILE)
-log_cmd estimate_parasitics -placement
 report_clock_skew -setup
 
 # Repair against them and legalize
