@@ -6,16 +6,17 @@ MACRO_MASTERS = fakeregfile_64x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
 
 # Runs
-# Twice the sub-bank's cells, so twice its threads
-export NUM_CORES = 8
+# Four threads, as in the run that settled the band below
+export NUM_CORES = 4
 
 # Floorplan
 export FLOORPLAN_STACK = fakeregfile_64x64 1
-# Give the band under the macros 42 um of rows, three times the minimum. The partition
+# Give the band under the macros 56 um of rows, four times the minimum. The partition
 # holds twice the planned logic, and the mesh data buses cross the whole macro row in
-# the band: at global route a 14 um band overflowed M2 and M4 by 35,000 and a 28 um band
-# still by 5,000.
-export FLOORPLAN_BAND = 42
+# the band: at global route after the tree, with the hold buffers in, a 42 um band
+# overflowed by 461 (M2 244, M4 156) and a 56 um band, with the same cells on a core
+# of 172.8 x 84.24 um, by none.
+export FLOORPLAN_BAND = 56
 export SOUTH_PIN_LIST = $(PROJECT_ROOT)/floorplan/south_pins.csv
 export LINE_CHANNEL = 26
 
