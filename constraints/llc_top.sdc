@@ -126,6 +126,8 @@ if {$sdc_use eq "flow"} {
   # In the flow alone, give scan_en nine core cycles (9.37 ns) for setup and keep its hold check on the launching edge. The functional mode holds scan_en at 0, and it changes only between shift and capture, under the 10 ns clocks of the shift mode, so nine core cycles are shorter than any window that it has. Reasoning in the constraints document, section on the flow's SDC.
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # scan_en also reaches ring_clk registers, in the ring node and inside the partitions, where the crossing bound below would take precedence over the multicycle. Bound those paths by the same nine core cycles; this bound names a port, so it takes precedence over the clock-to-clock bound.
+  set_max_delay [expr {9 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 set_input_delay {*}$outside -max [expr {0.30 * $core_period}] $scan_core_inputs
 set_input_delay {*}$outside -min 0 $scan_core_inputs

@@ -396,5 +396,13 @@ a proof:
    is stricter than any window that ``scan_en`` has; the hold check is the
    flow's usual one.
 
+``scan_en`` also reaches registers of the ring clock, in the ring node and
+inside the partitions, where the clock-to-clock crossing bound of one core
+period would take precedence over the multicycle (it held the top's flow at
+-426 ps on ``u_data_path/scan_en`` after the tree). The flow SDC therefore
+bounds the paths from ``scan_en`` to ``ring_clk`` by the same nine core cycles
+with a ``set_max_delay`` that names the port, which takes precedence over the
+bound between the clocks.
+
 The partitions keep ``scan_en`` at the core clock in the flow, because they
 meet it there. The sign-off SDCs have no such exception.
