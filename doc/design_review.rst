@@ -314,9 +314,10 @@ records.
        overflows by 293 (M2 106, M3 41, M4 124, M5 22) with the layers derated
        by 0.15.
      - serious
-     - Open. The band's horizontal tracks (M2 and M4) are the short resource,
-       since the macros block M1 to M4. Fewer hold buffers need a shorter
-       clock insertion in the data path (370 ps at SS now, whose 5% derates
-       alone leave about 37 ps between launch and capture); otherwise the
-       band must grow, which moves the die.
-     - global route of ``data_path`` after the tree (grt-dp-3)
+     - Fixed. Chains are ordered by leaf clock net after the tree (scan links
+       needing hold buffers: 1,314 to 74; buffers 6,141 to 5,073), and the
+       band is 56 um instead of 42 um, on a core of 172.8 x 84.24 um. The
+       42 um band still overflowed by 461, the 56 um band by none. The die
+       grows to 563.22 x 281.61 um.
+     - global route of ``data_path`` after the tree (grt-dp-3, dp-exp-1,
+       dp-exp-2)

@@ -19,9 +19,10 @@ made for.
 Sizes
 -----
 
-The partitions' sizes are those of their current abstracts, from their first
-placement, so they are estimates until the partitions are routed. Every other
-figure follows from them and from the rules in this section.
+The partitions' sizes are those of their abstracts in the second routing pass
+(the sub-bank on the RTL of ``784e7f2``, the data path with its 56 um band).
+Every other figure follows from them and from the rules in this section; the
+figures below were read from the top's floorplan of that pass (top-fp-2).
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +31,11 @@ figure follows from them and from the rules in this section.
      - size (um)
      - rule
    * - ``tag_subbank``
-     - 107.676 x 170.370
-     - the partition's abstract (estimate)
+     - 111.726 x 170.370
+     - the partition's abstract
    * - ``data_path``
-     - 209.520 x 72.360
-     - the partition's abstract (estimate)
+     - 174.960 x 86.400
+     - the partition's abstract
    * - core margin
      - 1.080
      - on every side, so that rails and straps stay clear of the pins
@@ -43,23 +44,23 @@ figure follows from them and from the rules in this section.
      - rows between the south core edge and the data path for the port
        buffers, 4.32 raised to the M4 track pitch
    * - band
-     - 14.040
+     - 14.016
      - rows between the data path and the sub-bank row, at least 14
    * - sub-bank row
-     - 464.076 x 170.370
+     - 479.790 x 170.370
      - four sub-banks, centred on the die
    * - channels
-     - 11.124
+     - 10.962
      - between neighbouring sub-banks, 10.8 widened until the sub-bank pitch
        is a multiple of 0.432, at most 12
    * - north strip
-     - 4.296
+     - 4.320
      - rows between the sub-bank row and the north core edge
    * - die
-     - 535.140 x 267.570
+     - 563.220 x 281.610
      - height from the stack above, width twice the height
    * - core
-     - 532.980 x 265.410
+     - 561.060 x 279.450
      - die less the margin
 
 The die height is the sum of the margins, the buffer gap (4.32 um), the data
@@ -67,7 +68,7 @@ path, the band (14 um), a sub-bank and the north strip (4.32 um), rounded up
 to a row (0.27 um). The width is twice the height unless the sub-bank row
 needs more, in which case the height follows the width. The data path's height
 therefore sets the die. Each um of it adds 2 um of width, and with the present
-72 um the sub-bank row leaves about 34 um of empty rows at each end.
+86.4 um the sub-bank row leaves about 41.5 um of empty rows at each end.
 
 Partition corners are placed on a 0.432 um grid in x, a multiple of both the
 site width and the M5 track pitch, so that partition pins land on the top's
