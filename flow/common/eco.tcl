@@ -56,8 +56,33 @@ utl::info FLW 961 "ECO: [dict size $changed_nets] nets to route again."
 global_route -end_incremental
 
 # Route the changed nets, then fill and connect the new cells
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) \
-  -droute_end_iter 64 -verbose 1
+# The router can stop on a pin that has no access point (DRT-1231), on a net that the ECO
+# did not touch, next to a cell that moved. The wires of that pin's net then go as well,
+# and the router starts again, at most four times.
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 } message]
+  set text [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if { $message != "DRT-1231" || [llength $pins] == 0 || $attempt >= 4 } {
+    error "ECO routing failed on attempt $attempt: $message"
+  }
+  foreach {line name} $pins {
+    set iterm [$block findITerm $name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      error "ECO routing: pin $name without access point is not found"
+    }
+    set wire [[$iterm getNet] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 962 "ECO: pin $name has no access point; its net [[$iterm getNet] getName] is routed again."
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
