@@ -58,3 +58,10 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 # Clock tree
 # The partitions are sinks of the top's tree, and the tree builder takes their insertion delay
 # from the clock tree path arcs of their timing views.
+
+# Routing
+# Route without the repair at global route. After the tree (+51 ps) the global-route
+# parasitics took setup to -154 ps and hold to -70 ps; the repair took 50 minutes, moved
+# the cells by 12% of their wire length, and its incremental route had not ended after 24
+# minutes. The timing ECO repairs the routed database against the partitions' final views.
+export SKIP_INCREMENTAL_REPAIR = 1
