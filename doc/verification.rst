@@ -186,12 +186,14 @@ Runs
        visit, commands of every sub-bank waiting across the visits of their
        set and of the nine sets one bit away
    * - ``+test=decay +seed=9``
-     - 83,500
+     - 132,800
      - LOOKUPs without data access across two intervals, writes queued across
        their visit, sweep against write, credits held in a pass, P changes,
        a write queued behind its line's writeback in sub-banks 3 and 0, a
        writeback held back by demand of the other bank of its group, the line
-       count of the deadline rule after a pass drops 2,385 lines
+       count of the deadline rule after a pass drops 2,385 lines, a pending
+       command on way 4 during a visit, a pass that turns urgent under
+       LOOKUPs of the lines ahead of it
    * - ``+test=deadline +seed=10``
      - 61,000
      - two phases holding half the valid lines each, demand that takes every
@@ -213,8 +215,8 @@ Runs
      - 9,500
      - random requests over forty sets
 
-All runs together simulate about 446,000 cycles and take about 14 s on
-Verilator on a shared machine.
+All runs together simulate about 495,000 cycles and take about 13 s of
+Verilator time in the sign-off tool's bench check on a shared machine.
 
 The refresh run keeps commands waiting across a pass by holding its ``mdout``
 credits. Beside the four writeback tickets, 28 outgoing buffers and 8 ``mdout``
@@ -259,6 +261,21 @@ base is 31,616 cycles old, so the rule gives 31,616 + 4 x 1,908 + 128 = 39,376,
 well below R, and the sweep is not urgent. LOOKUPs sent to sub-bank 3 in every
 cycle across the start of that pass must all be answered in six cycles. Had the
 drops not been counted, W would be 4,293 and the sweep urgent at once.
+
+Two cases follow. In the pending upper-way case, ways 0 to 4 of one set of
+sub-bank 0 are filled late in phase 7 with M_CLEAN at 0, so way 0 holds a clean
+line of count 0 and phase 3. A read of the way 4 line is held in the demand
+queue, with ``mdout`` held back, while the pass of phase 3 in the next interval
+visits the set. Only way 4 has a command waiting, so the pass must drop way 0
+(a later READ of it gets ``READ_MISS``) and keep way 4.
+
+In the urgent-pass case, 1,527 clean lines of phase 0 are filled into sub-bank 0
+in phase 12, and from 20 cycles before phase 16 the bench sends a LOOKUP of
+these lines to sub-bank 0 in every cycle. Every hit is ahead of the pass of
+phase 0, so each one counts in W. The deadline rule makes the sweep urgent by
+base + R - G - 4 W, and within 400 cycles after that some LOOKUP must be
+answered later than six cycles. On the RTL of ``784e7f2`` the first late answer
+came 10 cycles after the predicted one.
 
 The reset run ends with two ring resets that meet a configuration transfer in
 flight. The first falls inside a core reset of 600 cycles, after ``PHASE_LEN``,

@@ -47,6 +47,22 @@ from = ["u_ring_node.stat_held"]
 to = ["u_ring_node.stat_ring"]
 reason = "the core loads the statistics word once for each request, before it raises stat_ack, and the ring side captures it only on the synchronized acknowledge (stat_capture)"
 
+# Outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["da_cmd[0]", "da_cmd[1]", "da_cmd[2]", "da_cmd[3]", "da_cmd[4]", "da_cmd[5]", "da_cmd[6]", "da_cmd[7]", "da_cmd[8]", "da_cmd[9]", "da_cmd[10]", "da_cmd[11]", "da_cmd[12]", "da_cmd[13]", "da_cmd[14]", "da_cmd[15]"]
+reason = "reserved bits of the data-array command, zero (Interface, section Data-array port)"
+
+[[allow]]
+what = "constant_output"
+names = ["memreq_flit[0]", "memreq_flit[1]", "memreq_flit[2]", "memreq_flit[3]", "memreq_flit[4]", "memreq_flit[5]", "memreq_flit[6]", "memreq_flit[7]", "memreq_flit[8]", "memreq_flit[9]", "memreq_flit[10]", "memreq_flit[11]", "memreq_flit[12]", "memreq_flit[13]", "memreq_flit[14]", "memreq_flit[15]", "memreq_flit[16]", "memreq_flit[17]", "memreq_flit[18]", "memreq_flit[19]", "memreq_flit[20]", "memreq_flit[21]", "memreq_flit[22]", "memreq_flit[23]", "memreq_flit[24]", "memreq_flit[25]", "memreq_flit[26]", "memreq_flit[27]", "memreq_flit[28]", "memreq_flit[29]", "memreq_flit[76]", "memreq_flit[77]", "memreq_flit[78]", "memreq_flit[79]"]
+reason = "memory request flit: bits 29 to 0 are reserved and zero, and the opcode in bits 79 to 76 is always 1 (writeback), the only request the slice sends (Interface, section Memory request flit)"
+
+[[allow]]
+what = "constant_output"
+names = ["rdrsp_flit[6]", "rdrsp_flit[7]", "rdrsp_flit[8]", "rdrsp_flit[9]", "rdrsp_flit[10]", "rdrsp_flit[11]", "rdrsp_flit[12]", "rdrsp_flit[13]", "rdrsp_flit[14]", "rdrsp_flit[15]", "rdrsp_flit[16]", "rdrsp_flit[17]", "rdrsp_flit[18]", "rdrsp_flit[19]", "rdrsp_flit[20]", "rdrsp_flit[21]", "rdrsp_flit[22]", "rdrsp_flit[23]", "rdrsp_flit[24]", "rdrsp_flit[25]", "rdrsp_flit[26]", "rdrsp_flit[27]", "rdrsp_flit[28]", "rdrsp_flit[44]", "rdrsp_flit[45]", "rdrsp_flit[46]", "rdrsp_flit[47]"]
+reason = "the data path sends only READ_DATA responses, whose code in bits 47 to 44 is fixed and whose bits 28 to 6 are zero (Interface, section Response flit)"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1230,7 +1230,7 @@ module llc_tb;
     longint      b5;
     int          writebacks_before [4];
     bit          error;
-    watchdog_limit = 90000;
+    watchdog_limit = 150000;
     shadow_fill = 1;
     u_sb.shadow_writebacks = 1;
     u_sb.shadow_p_min = 4480;
@@ -1359,6 +1359,7 @@ module llc_tb;
     wait_phase(7, 1000);
     $display("case: phase 3 lines after the drops (cycle %0d)", cycle);
     fill_phase_lines(4, 29'h1B00);
+    install_upper_lines();
 
     // Read back after the retention time
     while (cycle < 55500)
@@ -1378,13 +1379,21 @@ module llc_tb;
     u_sb.check_quiet("decay");
     check_request_counters("end");
     queued_writeback_case();
+    hold_upper_line();
 
     // The pass of phase 3 in sub-bank 3 holds 1,908 lines against a base 31,616 cycles old, so it is not urgent.
     // Had the 2,385 drops of the interval before not been counted, it would be, and its visits would delay requests.
     $display("case: phase 3 line count (cycle %0d)", cycle);
     probe_phase_lines();
+    check_lower_drop();
     u_sb.check_quiet("phase 3 line count");
     check_request_counters("phase 3 line count");
+
+    // Lines of phase 0 in sub-bank 0, looked up ahead of the next pass of phase 0
+    fill_lookup_lines();
+    urgent_lookup_case();
+    u_sb.check_quiet("urgent pass");
+    check_request_counters("urgent pass");
   endtask
 
   // Fill ways 1 up of every set of sub-bank 3 whose way 1 is free, one LOOKUP and one FILL for each line. Way 1
@@ -1429,6 +1438,76 @@ module llc_tb;
     end
     wait_quiet(0, "phase 3 lines");
     $display("%0d lines of phase 3 filled in sub-bank 3 (cycle %0d)", lines.size(), cycle);
+  endtask
+
+  // Pending command on an upper way: a clean line of count 0 and phase 3 in way 0 of a set of sub-bank 0, and the
+  // line of way 4 read while the pass of phase 3 in the next interval visits the set. The pass must drop way 0,
+  // because only way 4 has a demand command waiting.
+  localparam int UPPER_SET = 6;
+
+  function automatic logic [39:0] upper_line(input int way);
+    return make_line(29'h1D00 + 29'(way), set_of_local(2'd0, 9'(UPPER_SET)));
+  endfunction
+
+  // Fill ways 0 to 4 of the set late in phase 3, after the pass of phase 3 has visited it, with M_CLEAN 0
+  task automatic install_upper_lines();
+    int txid;
+    $display("case: pending upper way lines (cycle %0d)", cycle);
+    ring_write(HOP_TOP, REG_M_CLEAN, 0);
+    repeat (300) @(posedge core_clk);
+    shadow_request(OP_SETSTATE, preload_line(0, UPPER_SET), 0, F_HOLD, txid);
+    for (int w = 0; w < 5; w++) begin
+      install_line(upper_line(w), 2'd1, 1'b0);
+      if (u_sb.shadow[longint'(upper_line(w))].way != 3'(w))
+        fail($sformatf("cycle %0d: line %h filled into way %0d, expected way %0d", cycle, upper_line(w),
+                       u_sb.shadow[longint'(upper_line(w))].way, w));
+    end
+    if (phase_start.size() != 8)
+      fail($sformatf("cycle %0d: the lines of the pending upper way case were filled after phase 7", cycle));
+    ring_write(HOP_TOP, REG_M_CLEAN, 1);
+    repeat (300) @(posedge core_clk);
+  endtask
+
+  // Read the way 4 line with mdout held until a read waits in the demand queue, across the visit of the set
+  task automatic hold_upper_line();
+    int     txid;
+    int     blocked;
+    longint start;
+    while (phase_start.size() < 11)
+      @(posedge core_clk);
+    start = next_boundary;
+    while (cycle < start - 3000)
+      @(posedge core_clk);
+    $display("case: pending upper way (cycle %0d)", cycle);
+    withhold(LINK_MDOUT, 1);
+    blocked = 0;
+    for (int i = 0; i < 60 && !blocked; i++) begin
+      shadow_request(OP_READ, upper_line(4), 0, 0, txid);
+      repeat (6) @(posedge core_clk);
+      repeat (40) begin
+        if (!u_sb.txid_busy(txid))
+          break;
+        @(posedge core_clk);
+      end
+      blocked = u_sb.txid_busy(txid);
+    end
+    if (!blocked)
+      fail($sformatf("cycle %0d: reads of the way 4 line never blocked with mdout credits held", cycle));
+    if (cycle >= start - 100)
+      fail($sformatf("cycle %0d: the way 4 line was not waiting before the pass of phase 3 started", cycle));
+
+    // Release the lines after the LOOKUP probes of sub-bank 3, which their READ_DATA would delay
+    release_later(LINK_MDOUT, int'(start + 1000 - cycle));
+  endtask
+
+  // Read way 0 back, which the pass must have dropped, and way 4, which it must have kept
+  task automatic check_lower_drop();
+    request_t r;
+    int       txid;
+    r = make_expect(OP_READ, upper_line(0), 0, 0, 0, 0, RSP_READ_MISS, 3'd0, 2'd0, 1'b0, '0);
+    issue(r, F_HOLD, txid);
+    shadow_request(OP_READ, upper_line(4), 0, F_HOLD, txid);
+    wait_quiet(0, "pending upper way");
   endtask
 
   // Send LOOKUPs to sub-bank 3 in every cycle across the start of the pass of phase 3, each answered in 6 cycles
@@ -1693,6 +1772,101 @@ module llc_tb;
     install_line(held_line(), 2'd3, 1'b1);
     shadow_request(OP_READ, held_line(), 0, F_HOLD, txid);
     wait_quiet(0, "queued writeback");
+  endtask
+
+  // Deadline rule under LOOKUPs: three clean lines of phase 0 in most sets of sub-bank 0. LOOKUPs of them in every
+  // cycle from the start of the next pass of phase 0 keep its visits out of the pipeline. A LOOKUP hit leaves its
+  // line in phase 0, so W keeps every line that the pass has not visited, and the sweep must turn urgent once the
+  // base is R - G - 4 x W cycles old. Its visits then delay the LOOKUPs.
+  localparam int URGENT_BATCH = 16;
+  logic [39:0] urgent_lines[$];
+
+  function automatic logic [39:0] lookup_line(input int way, input int local_set);
+    return make_line(29'h1E00 + 29'(way), set_of_local(2'd0, 9'(local_set)));
+  endfunction
+
+  // Fill the lines in phase 12, a batch of LOOKUPs to different sets and then their FILLs, so that the misses never
+  // hold more than the 16 reservations of the sub-bank
+  task automatic fill_lookup_lines();
+    int          txids[$];
+    logic [39:0] batch[$];
+    int          txid;
+    logic [2:0]  way;
+    request_t    r;
+    while (phase_start.size() < 13)
+      @(posedge core_clk);
+    $display("case: lines for the urgent pass (cycle %0d)", cycle);
+    urgent_lines.delete();
+    for (int index = 0; index < 3 * 512; index++) begin
+      int local_set;
+      local_set = index % 512;
+      if (local_set == UPPER_SET || local_set == HELD_SET || local_set == FENCE_SET)
+        continue;
+      batch.push_back(lookup_line(index / 512, local_set));
+      if (batch.size() < URGENT_BATCH && index != 3 * 512 - 1)
+        continue;
+      foreach (batch[i]) begin
+        shadow_request(OP_LOOKUP, batch[i], 0, F_NO_GAP, txid);
+        txids.push_back(txid);
+      end
+      foreach (txids[i])
+        while (u_sb.txid_busy(txids[i]))
+          @(posedge core_clk);
+      foreach (batch[i]) begin
+        if (u_sb.requests[txids[i]].response[47:44] != RSP_MISS) begin
+          fail($sformatf("cycle %0d: LOOKUP of new line %h did not miss", cycle, batch[i]));
+          continue;
+        end
+        void'(u_sb.cancel_lines.pop_back());
+        void'(u_sb.cancel_ways.pop_back());
+        way = u_sb.requests[txids[i]].response[34:32];
+        r = make_expect(OP_FILL, batch[i], way, 2'd2, 1'b0, next_data_id, RSP_FILL_ACK, way, 2'd2, 1'b0, '0);
+        next_data_id++;
+        issue(r, F_NO_GAP, txid);
+        u_sb.shadow_install(batch[i], way, 2'd2, 0, r.data_id);
+        urgent_lines.push_back(batch[i]);
+      end
+      batch.delete();
+      txids.delete();
+    end
+    wait_quiet(0, "lines for the urgent pass");
+    if (phase_start.size() != 13)
+      fail($sformatf("cycle %0d: the lines for the urgent pass were filled after phase 12", cycle));
+    $display("%0d lines of phase 0 filled in sub-bank 0 (cycle %0d)", urgent_lines.size(), cycle);
+  endtask
+
+  // Look the lines up in every cycle from 20 cycles before phase 16 until the first delayed answer
+  task automatic urgent_lookup_case();
+    int     txid;
+    int     index;
+    longint start;
+    longint latest;
+    longint delayed;
+    while (phase_start.size() < 16)
+      @(posedge core_clk);
+    start = next_boundary;
+
+    // Allow 400 cycles for the registers of the rule and the arbitration. The lines of the case are a lower bound
+    // of W, so the sweep can only turn urgent earlier.
+    latest = phase_start[12] + longint'(RETENTION) - 128 - 4 * longint'(urgent_lines.size()) + 400;
+    while (cycle < start - 20)
+      @(posedge core_clk);
+    $display("case: urgent pass under LOOKUPs (cycle %0d), urgent by cycle %0d at the latest", cycle, latest);
+    delayed = -1;
+    index = 0;
+    while (delayed < 0 && cycle < latest) begin
+      shadow_request(OP_LOOKUP, urgent_lines[urgent_lines.size() - 1 - index % 1024], 0, F_NO_GAP, txid);
+      index++;
+      if (cycle > start && u_sb.latency_last > LOOKUP_LATENCY)
+        delayed = cycle;
+    end
+    wait_quiet(0, "urgent pass");
+    if (delayed < 0)
+      fail($sformatf("cycle %0d: %0d LOOKUPs of sub-bank 0 from cycle %0d, none delayed by the pass of phase 0 by cycle %0d",
+                     cycle, index, start - 20, latest));
+    else
+      $display("urgent pass: first LOOKUP answered after %0d cycles at cycle %0d, %0d cycles into the pass",
+               u_sb.latency_last, delayed, delayed - start);
   endtask
 
   // Demand rate per window, from the data beats on the pins

@@ -26,6 +26,10 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
 }
 remove_fillers
 global_route -start_incremental
+# Repair slew and load against the extracted wires, which left 147 of the data path's pins
+# over the slew limit that its estimates had met
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
 # Keep 10 ps in hand at each end, since the sign-off tool extracts the new wires afresh
 repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
 detailed_placement
