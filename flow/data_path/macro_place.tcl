@@ -41,17 +41,33 @@ for {set pair 0} {2 * $pair + 1 < [llength $macros]} {incr pair} {
 }
 
 # Close a short gap at the east edge
+# Shift the pairs east when the west gap can take the difference. When the first pair is
+# flush with the west edge as well, widen each pair's channel by an equal share instead,
+# so that no row shorter than MIN_ROW_LENGTH is left at either edge.
+set channel $::env(LINE_CHANNEL)
 set east_gap [expr {$core_right - $right}]
-if { $east_gap < $min_edge } {
-  set lefts [lmap left $lefts { expr {$left + $east_gap} }]
-  if { [lindex $lefts 0] < $core_left - 1e-6 } {
-    utl::error FLW 941 "The line-buffer macros do not fit the core."
+set west_gap [expr {[lindex $lefts 0] - $core_left}]
+if { $east_gap > 1e-6 && $east_gap < $min_edge } {
+  if { $west_gap + $east_gap >= $min_edge } {
+    set lefts [lmap left $lefts { expr {$left + $east_gap} }]
+  } else {
+    set share [expr {$east_gap / [llength $lefts]}]
+    set channel [expr {$channel + $share}]
+    set shifted {}
+    for {set pair 0} {$pair < [llength $lefts]} {incr pair} {
+      lappend shifted [expr {[lindex $lefts $pair] + $pair * $share}]
+    }
+    set lefts $shifted
   }
 }
+if { [lindex $lefts 0] < $core_left - 1e-6 } {
+  utl::error FLW 941 "The line-buffer macros do not fit the core."
+}
+puts [format "Line-buffer channels of %.3f um" $channel]
 
 # Place the pairs flush with the north edge, pins facing the channel
 set y [expr {$core_top - $macro_height}]
 foreach {west east} $macros left $lefts {
   place_macro_firm $west $left $y MY
-  place_macro_firm $east [expr {$left + $macro_width + $::env(LINE_CHANNEL)}] $y R0
+  place_macro_firm $east [expr {$left + $macro_width + $channel}] $y R0
 }
