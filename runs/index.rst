@@ -6,7 +6,8 @@ derates and 30 ps of uncertainty. Up to top-run7 it is before the clock tree
 (ideal clocks), so it is an estimate. Hold is the worst at FF before any hold repair. Overflow is
 from a global route run as an analysis only. Cell counts include buffers and
 inverters and leave out tap, fill and the temporary scan tie cells. Rows from
-cts-1 on come from the first routing pass, whose clock trees are built.
+cts-1 on come from the first routing pass, whose clock trees are built; rows
+from route-3 on from the second, where hold is after repair.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,72 @@ cts-1 on come from the first routing pass, whose clock trees are built.
      -
      - 14,870
      - `first routing pass <first_routing.rst>`_
+   * - route-3 (sign-4)
+     - ``tag_subbank``
+     - GDS, sign-off FAIL (mutants, record; rtl open)
+     - +16.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3,429 + 6,742
+     - 24,665
+     - `second routing pass <second_routing.rst>`_
+   * - cts-dp-3
+     - ``data_path``
+     - clock tree, global route, 42 um band
+     - 
+     - 
+     - 
+     - 461
+     - 
+     - 
+     - 50,032
+     - `second routing pass <second_routing.rst>`_
+   * - dp-exp-1
+     - ``data_path``
+     - global route, 42 um band, north pins over the macros
+     - 
+     - 
+     - 
+     - 673
+     - 
+     - 
+     - 
+     - `second routing pass <second_routing.rst>`_
+   * - dp-exp-2 (sign-dp-1)
+     - ``data_path``
+     - GDS, 56 um band
+     - -11.7
+     - -13.4
+     - 
+     - 0
+     - 0
+     - 7,222 + 1,873
+     - 49,545
+     - `second routing pass <second_routing.rst>`_
+   * - top-cts-3
+     - ``llc_top``
+     - clock tree, 56 um data path
+     - +51.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 
+     - 
+     - 
+     - 15,709
+     - `second routing pass <second_routing.rst>`_
+   * - top-grt-3
+     - ``llc_top``
+     - global route with repair, stopped
+     - -154.0 (flow)
+     - -25,863
+     - -47.4 (flow)
+     - 0
+     - 
+     - 
+     - 
+     - `second routing pass <second_routing.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -112,3 +112,126 @@ path, where the clock-to-clock crossing bound of one core period took
 precedence over the multicycle. A port-specific bound of nine core cycles to
 ``ring_clk`` now takes precedence over it (commit ``acf1ccd``; +7,963 ps on
 that path).
+
+Sub-bank
+--------
+
+The sub-bank was built from synthesis to GDS on the RTL of ``784e7f2`` with
+the flow of commit ``4da5767`` (route-3): its tree was built and repaired
+before the fix of the budgets' reference pin, which it predates. Detailed
+routing took 64 minutes on four threads and ended with no violation (8,151
+after the first iteration). The flow read +16.5 ps of setup and +0.5 ps of hold
+on the routed database. Its timing ECO (``make eco-tag_subbank``) inserted two
+hold buffers and then stopped in the router on a pin without an access point:
+
+::
+
+   [ERROR DRT-1231] Pin u_deadline/pass_base\[0\]\[13\]$_SDFFCE_PN0P_/SI does not have access point
+
+The ECO stage now routes such a pin's net again and retries (commit
+``8700b7e``), which has not yet been exercised. The sign-off run (sign-4, the
+full configuration) ran on the layout without the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-1 (sign-3, first pass)
+     - route-3 (sign-4)
+   * - setup WNS, func SS (ps)
+     - +10.4
+     - +16.5
+   * - hold WNS, FF (ps)
+     - +9.7
+     - +4.5
+   * - cells (with ties) / synthesized
+     - 22,536 / 21,642
+     - 24,665 / 24,074
+   * - SLVT share (without ties)
+     - 19.3%
+     - 19.7%
+   * - die (um)
+     - 108.162 x 170.370
+     - 111.726 x 170.370
+   * - clock latency / skew, SS (ps)
+     -
+     - 243 / 48
+   * - static IR drop, VDD
+     - 0.46% (3.2 mV)
+     - 0.49% (3.4 mV)
+   * - power (mW)
+     - 32.0
+     - 32.6
+
+sign-4 passed placement, grid, size, structure, design, equivalence, LVS,
+crossings, parasitics, electrical, slack (36 of 36), corners, routing,
+constrained, macros, clocks, exceptions, SDC, coverage (99.32% of lines, 99.15%
+of branches), bench, power, IR drop and DRC. It failed:
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 3594 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   FAIL  gatesim      24 of 25 items passed, 2850 s
+           fail pending/*: nothing fails under the pending row tag_subbank:gatesim: remove the row
+   OPEN  rtl          3 of 6 items passed, 2901 s
+           fail registers: 465 of 3562 registers' next states differ from the RTL: u_deadline.pass_base[1][0], ...
+   FAIL  record       8 of 15 items passed, 0 s
+
+The gate simulation now passes, so its pending row was removed. The RTL
+comparison is not explained by an old layout, as the first pass assumed: the
+layout is built from the RTL that it compares with, and equivalence with the
+synthesized netlist and the gate simulation of every bench run pass. The 430
+unmatched registers belong to multi-dimensional arrays (``stat``,
+``u_deadline.pass_base``, ``u_deadline.age``, ``u_sweep.writeback_set``) whose
+synthesized names do not follow the RTL's, so the proof pairs registers that
+are not partners; the SRAM clock gates are unmatched as well. Keeping the
+register names through synthesis is the open fix. The run's figures were not
+recorded (``--record``), so ``record`` failed on the figures of the first pass.
+Two bench cases for the mutant survivors followed (commit ``62e6ed2``).
+
+Data path
+---------
+
+dp-exp-2 was carried from its global route (no overflow, +0.6 ps of setup
+after the repair at global route, 344 more hold buffers) to GDS on four
+threads in its own folder, then moved into the level's build folder, where
+``make`` took its stage fingerprints from the committed config. Its floorplan
+was made with the pin list of commit ``cc9fa2c``, whose data-path pin positions
+equal those of the list regenerated for the new die. Detailed routing took
+about two hours: 23,395 violations after the first iteration, between 84 and
+154 from the twelfth to the eighteenth, and none at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - dp-exp-2 (sign-dp-1)
+   * - core / die (um)
+     - 172.80 x 84.24 / 174.96 x 86.40
+   * - cells (with ties)
+     - 49,545
+   * - hold buffers after the tree / at global route
+     - 4,531 / 344
+   * - SLVT share (without ties)
+     - 23.9%
+   * - setup WNS, func SS (ps)
+     - -11.7 (``da_rdata[23]`` to ``da_rdata_q[23]``, 2 endpoints)
+   * - output setup, func SS (ps)
+     - -30.0 (``da_wdata[565]``, 8 ports)
+   * - pins over the slew limit, SS
+     - 147 (worst ``u_mdin_port/_08664_/A``, 383 ps)
+   * - clock pins over 60 ps, TT
+     - 4 (``da_wdata[504]``, 64.2 ps)
+
+sign-dp-1 ran every check but the mutants (``--only
+lock,design,bench,coverage,gatesim,logic,layout,decks,timing,record
+--record``), to leave the hour that the mutant draw takes to the top. It
+passed placement, grid, size, design, equivalence, LVS, crossings, parasitics,
+corners, macros, exceptions, constraints and SDC, whose pending rows from the
+first pass it reported stale. It failed structure on the 77 outputs that the
+interface fixes (reserved ``da_cmd``, ``memreq_flit`` and ``rdrsp_flit`` bits and
+the fixed opcodes), now allowed in the configuration with their reasons. The
+slew misses sit on the ``mdin`` input nets, which fan out to all eight entry
+registers; the setup misses are input paths that carry hold buffers and
+output paths from the write-data registers to the south pins.

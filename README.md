@@ -8,49 +8,52 @@ It is built in ASAP7 for 960 MHz at SS (0.63 V, 100 C) as a top level
 `llc_top` with two hardened partitions: `tag_subbank`, placed four times, and
 `data_path`.
 
-![llc_top after placement, run top-run7](doc/images/llc_top_place_run7.png)
+![llc_top after its clock tree, run top-cts-3](doc/images/llc_top_cts_top3.png)
 
-*`llc_top` after placement (run top-run7): four sub-banks along the north
-edge, the data path along the south edge behind its data pins, the top's logic
-in the band between them. The routed sub-bank after its ECO (run eco-1) is in
-[doc/images](doc/images/tag_subbank_route_eco1.png).*
+*`llc_top` after its clock tree (run top-cts-3), die 563.22 x 281.61 um: four
+sub-banks along the north edge, the data path along the south edge behind its
+data pins, the top's logic in the band between them. The routed data path
+(run dp-exp-2) and the routed sub-bank of the first pass (run eco-1) are in
+[doc/images](doc/images/data_path_route_dp2.png).*
 
-The design is not signed off. The first routing pass reached GDS for
-`tag_subbank` only: the data path stopped after global routing (overflow 293
-in the band under its macro row) and the top in its first detailed-routing
-iteration, so neither has a sign-off run, flat timing or IR drop yet. The
-layout figures come from the runs named beside them, on the RTL of commit
-`7357118` (records in [runs/](runs/index.rst)). The RTL has since changed
-(design-review rows 26 to 30 and x4 SRAM clock gates, merged in `784e7f2`),
-so every level must be built again; the bench, coverage and mutant figures
-are from that newer RTL. RTL freeze has not been declared.
+The design is not signed off. In the second routing pass, on the RTL of
+`784e7f2`, both partitions reached GDS and a sign-off run: `tag_subbank`
+(sign-4) passes its timing, layout, DRC, LVS, IR-drop, power, bench, coverage
+and gate-simulation checks and fails the mutant check (25 of 30) and the RTL
+comparison, which does not pair the registers of multi-dimensional arrays;
+`data_path` (sign-dp-1) misses setup by 11.7 ps on two input paths and 30 ps on
+eight output ports, and leaves 147 pins over the slew limit. The data path's
+band grew from 42 to 56 um, which moved the die. The top was in detailed
+routing when this pass ended, so it has no sign-off run, flat timing, skew
+across levels or IR drop yet. Figures name their runs (records in
+[runs/](runs/index.rst)). RTL freeze has not been declared.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` met in both modes at every corner after the ECO (-15.7 ps before it); `data_path` and `llc_top` not routed | sign-3, sign-2 |
-| hold, every corner | met | `tag_subbank` met | sign-3 |
-| slew, capacitance | Liberty and SDC limits | `tag_subbank` met (51 pins over in sign-1) | sign-3 |
-| lookups per cycle | at least 1.0 | 1.000 | bench, `784e7f2` |
-| data-in lines per cycle | at least 0.5 | 0.500 | bench, `784e7f2` |
-| data-out lines per cycle | at least 0.5 | 0.500 | bench, `784e7f2` |
-| refreshes per cycle, no demand | at least 1.0 | 1.000 | bench, `784e7f2` |
-| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); flat timing of the four placements not run | bench, `784e7f2` |
-| coverage | 90% of lines and branches | 99.74% lines, 99.68% branches | bench, `784e7f2` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | bench, `784e7f2` |
-| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 22,536 routed / 50,231 after the tree / 14,870 after the tree | route-2, cts-dp-2, top-cts-1 |
-| SLVT share | at most 32% | 19.3% / 23.2% / 8.6% | route-2, cts-dp-2, top-cts-1 |
-| partition utilization | 53% at the start | 53% outline (52.98% / 52.99%) | floorplan check |
-| plain channels | at most 12 um | 11.124 um | top floorplan |
-| outline | 2:1 | 535.14 x 267.57 um (not frozen) | top-place-1 |
-| south pin order | equal to the list | equal, 1,916 pins | top-place-1 |
-| layers | partitions M1 to M5, top to M7 | `tag_subbank` routed on M2 to M5 | sign-2 |
-| scan chains | every flop on a chain, shift passes | `tag_subbank` 5 of 5 chains (3,312 flops) | route-2 |
-| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.46% VDD, 0.51% VSS (tool's log, before the ECO); others not run | sign-2 |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +16.5 ps; `data_path` -11.7 ps (2 input paths) and -30.0 ps at 8 output ports; `llc_top` not signed off (flow: +51 ps after its tree, -154 ps at global route) | sign-4, sign-dp-1, top-cts-3 |
+| hold, every corner | met | `tag_subbank` +4.5 ps; `data_path` met | sign-4, sign-dp-1 |
+| slew, capacitance | Liberty and SDC limits | `tag_subbank` met; `data_path` 147 pins over 320 ps at SS (worst 383 ps), 4 clock pins over 60 ps at TT | sign-4, sign-dp-1 |
+| lookups per cycle | at least 1.0 | 1.000 | sign-4 bench |
+| data-in lines per cycle | at least 0.5 | 0.500 | sign-4 bench |
+| data-out lines per cycle | at least 0.5 | 0.500 | sign-4 bench |
+| refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-4 bench |
+| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); flat timing of the four placements not run | sign-4 bench |
+| coverage | 90% of lines and branches | 99.32% lines, 99.15% branches | sign-4 |
+| mutants caught | 26 of 30, 14 of 20 in control | `tag_subbank` 25 of 30 (miss), control passed; two bench cases added since, not re-run | sign-4 |
+| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,665 / 49,545 routed / 15,709 after the tree | sign-4, dp-exp-2, top-cts-3 |
+| SLVT share | at most 32% | 19.7% / 23.9% / 8.1% | sign-4, dp-exp-2, top-cts-3 |
+| partition utilization | 53% at the start | 53% outline (52.99% data path) | floorplan check |
+| plain channels | at most 12 um | 10.962 um | top-fp-2 |
+| outline | 2:1 | 563.22 x 281.61 um (not frozen) | top-fp-2 |
+| south pin order | equal to the list | equal, 1,916 pins | top-cts-3 |
+| layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
+| scan chains | every flop on a chain, shift passes | `tag_subbank` 5 of 5 chains (3,622 flops), `data_path` 5 of 5 (9,095 flops), on the routed netlists | route-3, dp-exp-2 |
+| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.49% VDD; others not run | sign-4 |
 | core clock skew across levels | at most 100 ps | not measured (no routed top) | |
 | flat timing with parasitics | SS and FF | not run (no routed top) | |
-| DRC, LVS | no class beyond a stock block's | `tag_subbank` pass | sign-1, sign-2 |
+| DRC, LVS | no class beyond a stock block's | `tag_subbank` pass; `data_path` LVS pass | sign-4, sign-dp-1 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
@@ -60,16 +63,22 @@ path is about twice its estimate (see [the first synthesis](runs/first_synthesis
 Open items are listed in `signoff/pending`, in the design review table
 (`doc/design_review.rst`) and in the run records.
 
-- The data path's global route overflows in the band under the macro row,
-  where the mesh data buses cross all eight words and 6,141 hold buffers
-  were added after the tree (review row 12).
-- The top's flow times `scan_en` at the core clock, which holds its repair at
-  -404 ps on scan paths that the sign-off modes do not time at that speed.
-- The layouts predate the RTL of `784e7f2`; the sign-off tool's RTL
-  comparison of the routed sub-bank failed at the SRAM clock gates that the
-  flow had sized up, which the RTL now instantiates as x4 cells.
-- Flat timing, skew across levels, IR drop of the data path and the top, the
-  port budgets and RTL freeze follow once all three levels are routed.
+- The top was in detailed routing at the end of the second pass; it needs its
+  GDS, a timing ECO against the partitions' routed views (its flow read
+  -154 ps of setup at global route), a sign-off run, flat timing at SS and FF
+  with the skew across levels, and its IR drop.
+- The data path misses setup at two input and eight output paths, and 147
+  pins are over the slew limit after extraction; the ECO stage now repairs
+  slew as well and has not been run on it. Its layout of this pass was placed
+  before the line-buffer channels were widened (commit `1502335`), so the next
+  build places its macros 0.48 um per pair differently.
+- The sub-bank's RTL comparison does not pair the registers of
+  multi-dimensional arrays, because synthesis does not keep register names;
+  its mutant check caught 25 of 30 before two bench cases were added.
+- The sub-bank's timing ECO stopped on a pin without an access point; the
+  stage now routes such a net again, which has not been exercised.
+- The port budgets, RTL freeze and a clean `make signoff` follow once the
+  top is routed.
 
 ## Tools
 
