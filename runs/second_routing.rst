@@ -223,13 +223,26 @@ about two hours: 23,395 violations after the first iteration, between 84 and
      - 147 (worst ``u_mdin_port/_08664_/A``, 383 ps)
    * - clock pins over 60 ps, TT
      - 4 (``da_wdata[504]``, 64.2 ps)
+   * - hold WNS (ps)
+     - +3.1
+   * - clock latency / skew, SS (ps)
+     - 328 / 59
+   * - static IR drop, VDD
+     - 0.43% (3.0 mV)
+   * - power (mW)
+     - 48.9
+   * - DRC (deck)
+     - no violation beyond the stock classes
 
 sign-dp-1 ran every check but the mutants (``--only
 lock,design,bench,coverage,gatesim,logic,layout,decks,timing,record
 --record``), to leave the hour that the mutant draw takes to the top. It
 passed placement, grid, size, design, equivalence, LVS, crossings, parasitics,
-corners, macros, exceptions, constraints and SDC, whose pending rows from the
-first pass it reported stale. It failed structure on the 77 outputs that the
+corners, macros, exceptions, constraints, SDC, routing, bench, coverage, power,
+IR drop, gate simulation and DRC, whose pending rows from the first pass it
+reported stale; those rows were removed. The RTL comparison left 602 of 7,496
+registers unmatched or different, in multi-dimensional arrays such as
+``g_bank[0].u_demand_queue.entries``, as in the sub-bank. It failed structure on the 77 outputs that the
 interface fixes (reserved ``da_cmd``, ``memreq_flit`` and ``rdrsp_flit`` bits and
 the fixed opcodes), now allowed in the configuration with their reasons. The
 slew misses sit on the ``mdin`` input nets, which fan out to all eight entry

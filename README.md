@@ -33,7 +33,7 @@ across levels or IR drop yet. Figures name their runs (records in
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +16.5 ps; `data_path` -11.7 ps (2 input paths) and -30.0 ps at 8 output ports; `llc_top` not signed off (flow: +51 ps after its tree, -154 ps at global route) | sign-4, sign-dp-1, top-cts-3 |
-| hold, every corner | met | `tag_subbank` +4.5 ps; `data_path` met | sign-4, sign-dp-1 |
+| hold, every corner | met | `tag_subbank` +4.5 ps; `data_path` +3.1 ps | sign-4, sign-dp-1 |
 | slew, capacitance | Liberty and SDC limits | `tag_subbank` met; `data_path` 147 pins over 320 ps at SS (worst 383 ps), 4 clock pins over 60 ps at TT | sign-4, sign-dp-1 |
 | lookups per cycle | at least 1.0 | 1.000 | sign-4 bench |
 | data-in lines per cycle | at least 0.5 | 0.500 | sign-4 bench |
@@ -50,10 +50,10 @@ across levels or IR drop yet. Figures name their runs (records in
 | south pin order | equal to the list | equal, 1,916 pins | top-cts-3 |
 | layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
 | scan chains | every flop on a chain, shift passes | `tag_subbank` 5 of 5 chains (3,622 flops), `data_path` 5 of 5 (9,095 flops), on the routed netlists | route-3, dp-exp-2 |
-| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.49% VDD; others not run | sign-4 |
+| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.49% VDD, `data_path` 0.43% VDD; top not run | sign-4, sign-dp-1 |
 | core clock skew across levels | at most 100 ps | not measured (no routed top) | |
 | flat timing with parasitics | SS and FF | not run (no routed top) | |
-| DRC, LVS | no class beyond a stock block's | `tag_subbank` pass; `data_path` LVS pass | sign-4, sign-dp-1 |
+| DRC, LVS | no class beyond a stock block's | `tag_subbank` and `data_path` pass | sign-4, sign-dp-1 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
