@@ -309,6 +309,17 @@ from route-3 on from the second, where hold is after repair.
      - 
      - 
      - `second routing pass <second_routing.rst>`_
+   * - top-route-2
+     - ``llc_top``
+     - detailed routing, third iteration
+     -
+     -
+     -
+     - 0
+     - 753 (router)
+     -
+     -
+     - `second routing pass <second_routing.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -113,6 +113,22 @@ precedence over the multicycle. A port-specific bound of nine core cycles to
 ``ring_clk`` now takes precedence over it (commit ``acf1ccd``; +7,963 ps on
 that path).
 
+The top was then placed and given its tree against the partitions' views from
+their trees (``4_cts``, in ``build/abstracts_cts``), on the die of the 56 um
+data path (top-fp-2, top-cts-3), because the data path was still in detailed
+routing. It placed at +100.1 ps with ideal clocks. After its tree the flow read
++51.3 ps of setup, and 1,051 hold buffers took hold to +10.1 ps (1,775 against
+the 42 um data path). At global route (top-grt-3) the estimated wires took
+setup to -154.0 ps (``u_response_merge.mrsp_flit[47]``) and hold to -70 ps
+(``u_request_queue.port_line[23]``). The repair ran 50 minutes, ended at
+-47.4 ps of hold, moved the cells by 12% of their wire length, and its
+incremental route had not ended 24 minutes later, when it was stopped. The top
+now routes without the repair at global route (commit ``8d46ed2``), and its
+timing is left to the ECO stage against the partitions' routed views.
+
+Detailed routing of the top (top-route-2, eight threads) went from 8,411
+violations after its first iteration to 1,087 and 753 after the next two.
+
 Sub-bank
 --------
 
