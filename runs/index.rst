@@ -311,12 +311,12 @@ from route-3 on from the second, where hold is after repair.
      - `second routing pass <second_routing.rst>`_
    * - top-route-2
      - ``llc_top``
-     - detailed routing, third iteration
+     - detailed routing, fifth iteration
      -
      -
      -
      - 0
-     - 753 (router)
+     - 16 (router)
      -
      -
      - `second routing pass <second_routing.rst>`_
