@@ -126,10 +126,11 @@ incremental route had not ended 24 minutes later, when it was stopped. The top
 now routes without the repair at global route (commit ``8d46ed2``), and its
 timing is left to the ECO stage against the partitions' routed views.
 
-Detailed routing of the top (top-route-2, eight threads) went from 8,411 violations after its first iteration
-(40 minutes) to 1,087, 753, 67 and 16 after the next four, and was still
-running when the pass ended. The top therefore has no GDS, flat timing, skew
-across levels, IR drop or sign-off run from this pass.
+Detailed routing of the top (top-route-2, eight threads) went from 8,411
+violations after its first iteration (40 minutes) to 1,087, 753, 67 and 16
+after the next four, and was still running when the pass ended. The top
+therefore has no GDS, flat timing, skew across levels, IR drop or sign-off run
+from this pass.
 
 Sub-bank
 --------
@@ -260,8 +261,8 @@ corners, macros, exceptions, constraints, SDC, routing, bench, coverage, power,
 IR drop, gate simulation and DRC, whose pending rows from the first pass it
 reported stale; those rows were removed. The RTL comparison left 602 of 7,496
 registers unmatched or different, in multi-dimensional arrays such as
-``g_bank[0].u_demand_queue.entries``, as in the sub-bank. It failed structure on the 77 outputs that the
-interface fixes (reserved ``da_cmd``, ``memreq_flit`` and ``rdrsp_flit`` bits and
+``g_bank[0].u_demand_queue.entries``, as in the sub-bank. It failed structure
+on the 77 outputs that the interface fixes (reserved ``da_cmd``, ``memreq_flit`` and ``rdrsp_flit`` bits and
 the fixed opcodes), now allowed in the configuration with their reasons. The
 slew misses sit on the ``mdin`` input nets, which fan out to all eight entry
 registers; the setup misses are input paths that carry hold buffers and
