@@ -311,12 +311,12 @@ from route-3 on from the second, where hold is after repair.
      - `second routing pass <second_routing.rst>`_
    * - top-route-2
      - ``llc_top``
-     - detailed routing, fifth iteration
+     - detailed routing, sixth iteration
      -
      -
      -
      - 0
-     - 16 (router)
+     - 8 (router)
      -
      -
      - `second routing pass <second_routing.rst>`_

@@ -127,8 +127,8 @@ now routes without the repair at global route (commit ``8d46ed2``), and its
 timing is left to the ECO stage against the partitions' routed views.
 
 Detailed routing of the top (top-route-2, eight threads) went from 8,411
-violations after its first iteration (40 minutes) to 1,087, 753, 67 and 16
-after the next four, and was still running when the pass ended. The top
+violations after its first iteration (40 minutes) to 1,087, 753, 67, 16 and 8
+after the next five, and was still running when the pass ended. The top
 therefore has no GDS, flat timing, skew across levels, IR drop or sign-off run
 from this pass.
 

@@ -24,7 +24,7 @@ comparison, which does not pair the registers of multi-dimensional arrays;
 `data_path` (sign-dp-1) misses setup by 11.7 ps on two input paths and 30 ps on
 eight output ports, and leaves 147 pins over the slew limit. The data path's
 band grew from 42 to 56 um, which moved the die. The top was in detailed
-routing when this pass ended (16 violations after its fifth iteration), so it
+routing when this pass ended (8 violations after its sixth iteration), so it
 has no sign-off run, flat timing, skew across levels or IR drop yet. Figures name their runs (records in
 [runs/](runs/index.rst)). RTL freeze has not been declared.
 
