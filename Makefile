@@ -96,11 +96,14 @@ $(BUILD_DIR)/$(1)/final.done: $(BUILD_DIR)/$(1)/final.fingerprint $(BUILD_DIR)/$
 
 # Repair the last timing misses on the routed database, then report and stream it again
 .PHONY: eco-$(1)
-eco-$(1): $(BUILD_DIR)/$(1)/final.done
+eco-$(1): $(BUILD_DIR)/$(1)/eco.done
+
+$(BUILD_DIR)/$(1)/eco.done: $(BUILD_DIR)/$(1)/eco.fingerprint $(BUILD_DIR)/$(1)/final.done
 	@echo "$(1): timing ECO"
-	$$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$$(call flow,$(1)) run 'RUN_SCRIPT=$$$$(ECO_SCRIPT)' RUN_LOG_NAME_STEM=6_eco
 	$$(call flow,$(1)) do-6_report do-gds
 	$$(call flow,$(1)) cell_report REPORT_STAGE=6_final
+	touch $$@
 
 report-$(1):
 	$$(call flow,$(1)) cell_report REPORT_STAGE=1_synth
@@ -118,12 +121,12 @@ image-$(1): $(BUILD_DIR)/$(1)/place.done
 	$$(call flow,$(1)) image
 endef
 
-# Views of one level: abstract LEF and Liberty of each corner, from the routed database
+# Views of one level: abstract LEF and Liberty of each corner, from the repaired database
 define view_rules
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD_DIR)/$(1)/abstract.done
 
-$(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/abstract.fingerprint $(BUILD_DIR)/$(1)/final.done
+$(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/abstract.fingerprint $(BUILD_DIR)/$(1)/eco.done
 	@echo "$(1): abstract"
 	$$(call flow,$(1)) abstract
 	touch $$@
@@ -151,10 +154,10 @@ signoff: signoff-levels checks handoff
 
 signoff-levels: $(foreach level,$(LEVELS),signoff-$(level))
 
-$(foreach partition,$(PARTITIONS),signoff-$(partition)): signoff-%: final-% abstract-%
+$(foreach partition,$(PARTITIONS),signoff-$(partition)): signoff-%: eco-% abstract-%
 	-signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(BUILD_DIR)/$*/signoff.log
 
-signoff-llc_top: final-llc_top $(foreach partition,$(PARTITIONS),signoff-$(partition))
+signoff-llc_top: eco-llc_top $(foreach partition,$(PARTITIONS),signoff-$(partition))
 	-signoff run signoff/llc_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/llc_top 2>&1 | tee $(BUILD_DIR)/llc_top/signoff.log
 
 # Run each of the project's own checks, record its result, and fail at the end if any failed

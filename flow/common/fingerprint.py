@@ -18,6 +18,7 @@ SECTION_STAGES = {
     "clock tree": "cts",
     "routing": "route",
     "finishing": "final",
+    "eco": "eco",
     "abstract": "abstract",
 }
 # The flow's own stage names of each project stage
@@ -86,7 +87,7 @@ def sourced_files(path, values):
 
 def main():
     parser = argparse.ArgumentParser(description="Print the inputs of one flow stage of a level.")
-    parser.add_argument("stage", choices=["synth", "floorplan", "place", "cts", "route", "final", "abstract"])
+    parser.add_argument("stage", choices=["synth", "floorplan", "place", "cts", "route", "final", "eco", "abstract"])
     parser.add_argument("values", help="NAME=VALUE lines written by the level's make")
     parser.add_argument("variables", help="the flow's variables.yaml")
     parser.add_argument("configs", nargs="+", help="the level's own make files")

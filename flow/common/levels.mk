@@ -54,6 +54,10 @@ export REPAIR_BUFFER_PERCENT = 40
 # Routing
 export SKIP_REPORT_METRICS = 1
 
+# ECO
+# Repair setup, hold and slew on the routed database against its extracted wires
+export ECO_SCRIPT = $(COMMON_DIR)/eco.tcl
+
 # Abstract
 export ABSTRACT_SOURCE = 6_final
 export ABSTRACT_CORNERS = slow typical fast

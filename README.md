@@ -94,10 +94,10 @@ models. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks of `llc_top`, `tag_subbank` through global placement (scan chains stitched) with the flow, floorplan and SLVT checks, `signoff run --early` on every level, the four-state simulation and the data path's floorplan check (about 20 minutes on a shared machine) |
 | `make final-tag_subbank`, `make final-data_path` | a partition through routing, fill and GDS (also `place-`, `cts-`, `route-`) |
-| `make eco-LEVEL` | timing ECO on a level's routed database, then its GDS again |
+| `make eco-LEVEL` | timing and slew ECO on a level's routed database, then its GDS again; the views, sign-off runs and checks start from its result |
 | `make abstract-LEVEL` | a level's LEF and Liberty views, one corner per session |
 | `make final-llc_top` | the top through GDS, from the partitions' views |
-| `make signoff` | every level to GDS, `signoff run` on each (partitions first), the project's own checks, and the hand-off views (hours) |
+| `make signoff` | every level to GDS through its ECO, `signoff run` on each (partitions first), the project's own checks, and the hand-off views (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff` |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/llc_top.toml --only bench --out build/signoff/bench` | the testbench through the sign-off tool |
