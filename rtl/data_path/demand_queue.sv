@@ -46,9 +46,9 @@ module demand_queue
     logic                dirty;
   } entry_t;
 
-  entry_t             entries [DEPTH];
+  entry_t [DEPTH-1:0] entries;
   entry_t             head;
-  logic [AHEAD_W-1:0] ahead [DEPTH];
+  logic [DEPTH-1:0][AHEAD_W-1:0] ahead;
   logic [AHEAD_W-1:0] pending;
   logic [AHEAD_W-1:0] pending_next;
   logic [INDEX_W:0]   count;
@@ -104,8 +104,7 @@ module demand_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
-      for (int index = 0; index < DEPTH; index++)
-        ahead[index] <= '0;
+      ahead <= '0;
     end else begin
       pending <= pending_next;
       for (int index = 0; index < DEPTH; index++) begin

@@ -33,7 +33,7 @@ module mdin_port
 
   logic                  port_valid;
   logic [BEAT_W-1:0]     port_flit;
-  logic [BEAT_W-1:0]     entry_data [DEPTH];
+  logic [DEPTH-1:0][BEAT_W-1:0] entry_data;
   logic [DEPTH-1:0]      entry_clk;
   logic [INDEX_W-1:0]    write_index;
   logic [INDEX_W-1:0]    read_index;
@@ -111,7 +111,7 @@ module mdin_port
 
   // Select the head entry, one index bit per level of two-way multiplexers
   always_comb begin
-    logic [BEAT_W-1:0] stage [DEPTH];
+    logic [DEPTH-1:0][BEAT_W-1:0] stage;
     for (int index = 0; index < DEPTH; index++)
       stage[index] = entry_data[index];
     for (int level = 0; level < INDEX_W; level++) begin
@@ -159,7 +159,7 @@ module mdin_port
   // Choose the next buffer a cycle ahead, so the macro address comes from a register
   always_comb begin
     logic [GROUPS-1:0]         group_any;
-    logic [2:0]                group_first [GROUPS];
+    logic [GROUPS-1:0][2:0]    group_first;
     logic [$clog2(GROUPS)-1:0] group;
     for (int byte_index = 0; byte_index < GROUPS; byte_index++) begin
       group_any[byte_index] = free_next[8*byte_index+:8] != 8'h00;

@@ -29,7 +29,7 @@ module sweep_queue
     logic [TAG_W-1:0]  tag;
   } entry_t;
 
-  entry_t             entries [DEPTH];
+  entry_t [DEPTH-1:0] entries;
   entry_t             head;
   logic [INDEX_W:0]   count;
   logic [INDEX_W:0]   tail;

@@ -23,8 +23,8 @@ module subbank_counters
   logic [WAYS-1:0] step_drops;
   logic [WAYS-1:0] step_parity;
   logic            step_pass;
-  logic [3:0]      add [8];
-  logic [15:0]     count [8];
+  logic [7:0][3:0] add;
+  logic [7:0][15:0] count;
 
   // Register the events
   always_ff @(posedge clk) begin
@@ -52,9 +52,7 @@ module subbank_counters
   // Count the events of one cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
-        add[c] <= '0;
-      end
+      add <= '0;
     end else begin
       add[0] <= {3'd0, step_lookup};
       add[1] <= {3'd0, step_hit};
@@ -70,9 +68,7 @@ module subbank_counters
   // Count, wrapping at 16 bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
-        count[c] <= '0;
-      end
+      count <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         count[c] <= count[c] + 16'(add[c]);

@@ -33,11 +33,11 @@ module subbank_deadline
   localparam logic [TIME_W:0] LIMIT = (TIME_W+1)'(RETENTION_CYCLES - DEADLINE_GUARD);
 
   logic [TIME_W-1:0]  now;
-  logic [TIME_W-1:0]  phase_start [4];
-  logic [TIME_W-1:0]  pass_base [PASSES];
+  logic [3:0][TIME_W-1:0] phase_start;
+  logic [PASSES-1:0][TIME_W-1:0] pass_base;
   logic [2:0]         base_slot;
   logic               base_shift;
-  logic [LINES_W-1:0] lines [4];
+  logic [3:0][LINES_W-1:0] lines;
   logic [LINES_W-1:0] remaining;
   logic               step_write;
   logic               step_ahead;
@@ -59,18 +59,18 @@ module subbank_deadline
   logic [1:0]         tally_visit_phase;
   logic [3:0]         tally_found;
   logic [3:0]         tally_drops;
-  logic [LINES_W+1:0] lines_next [4];
+  logic [3:0][LINES_W+1:0] lines_next;
   logic [LINES_W+1:0] remaining_next;
   logic               select_active;
   logic [PASSES-1:0]  select_valid;
-  logic [TIME_W-1:0]  select_base [PASSES];
-  logic [LINES_W-1:0] select_lines [4];
+  logic [PASSES-1:0][TIME_W-1:0] select_base;
+  logic [3:0][LINES_W-1:0] select_lines;
   logic [LINES_W+1:0] select_total;
-  logic [TIME_W-1:0]  elapsed [PASSES];
+  logic [PASSES-1:0][TIME_W-1:0] elapsed;
   logic               age_active;
   logic [PASSES-1:0]  age_valid;
-  logic [TIME_W+1:0]  age [PASSES];
-  logic [SUM_W-1:0]   sum [4];
+  logic [PASSES-1:0][TIME_W+1:0] age;
+  logic [3:0][SUM_W-1:0] sum;
   logic [PASSES-1:0]  over;
 
   // Free-running cycle counter
@@ -85,9 +85,7 @@ module subbank_deadline
   // Record phase starts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int q = 0; q < 4; q++) begin
-        phase_start[q] <= '0;
-      end
+      phase_start <= '0;
     end else if (phase_change) begin
       phase_start[new_phase] <= now;
     end
@@ -100,9 +98,7 @@ module subbank_deadline
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < PASSES; k++) begin
-        pass_base[k] <= '0;
-      end
+      pass_base <= '0;
     end else begin
       for (int k = 0; k < PASSES; k++) begin
         if (pass_queued && base_slot == 3'(k)) begin
@@ -179,9 +175,7 @@ module subbank_deadline
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int q = 0; q < 4; q++) begin
-        lines[q] <= '0;
-      end
+      lines <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         lines[q] <= lines_next[q][LINES_W-1:0];

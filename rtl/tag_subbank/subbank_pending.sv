@@ -20,8 +20,8 @@ module subbank_pending
   localparam int CREDIT_W = $clog2(DMD_FIFO_DEPTH + 1);
 
   logic [DMD_FIFO_DEPTH-1:0] entry_access;
-  logic [LSET_W-1:0]         entry_set [DMD_FIFO_DEPTH];
-  logic [WAY_W-1:0]          entry_way [DMD_FIFO_DEPTH];
+  logic [DMD_FIFO_DEPTH-1:0][LSET_W-1:0] entry_set;
+  logic [DMD_FIFO_DEPTH-1:0][WAY_W-1:0] entry_way;
   logic [PTR_W-1:0]          head;
   logic [PTR_W-1:0]          tail;
   logic [CREDIT_W-1:0]       credits;

@@ -17,7 +17,7 @@ module subbank_request_queue #(
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [WIDTH-1:0]   head_entry;
   logic [PTR_W-1:0]   head;
   logic [PTR_W-1:0]   head_next;

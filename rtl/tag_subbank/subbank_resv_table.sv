@@ -21,8 +21,8 @@ module subbank_resv_table
 );
 
   logic [RESV_ENTRIES-1:0] entry_valid;
-  logic [LSET_W-1:0]       entry_set [RESV_ENTRIES];
-  logic [WAY_W-1:0]        entry_way [RESV_ENTRIES];
+  logic [RESV_ENTRIES-1:0][LSET_W-1:0] entry_set;
+  logic [RESV_ENTRIES-1:0][WAY_W-1:0] entry_way;
   logic [3:0]              make_entry;
 
   // Look up the reserved ways of a set

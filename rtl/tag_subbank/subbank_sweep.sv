@@ -68,8 +68,8 @@ module subbank_sweep
   logic [CREDIT_W-1:0] credits;
   logic [SLOT_W-1:0]   slots;
   logic                spent;
-  logic [LSET_W-1:0]   buffer_set [SLOTS];
-  logic [WAYS-1:0]     buffer_mask [SLOTS];
+  logic [SLOTS-1:0][LSET_W-1:0] buffer_set;
+  logic [SLOTS-1:0][WAYS-1:0] buffer_mask;
   logic [PTR_W-1:0]    buffer_head;
   logic [PTR_W-1:0]    buffer_tail;
   logic [SLOT_W-1:0]   buffer_count;
@@ -85,8 +85,8 @@ module subbank_sweep
   logic [QUEUE_W-1:0]  command_tail;
   logic                writeback_pop;
   logic [WRITEBACK_SLOTS-1:0] writeback_valid;
-  logic [LSET_W-1:0]   writeback_set [WRITEBACK_SLOTS];
-  logic [WAY_W-1:0]    writeback_way [WRITEBACK_SLOTS];
+  logic [WRITEBACK_SLOTS-1:0][LSET_W-1:0] writeback_set;
+  logic [WRITEBACK_SLOTS-1:0][WAY_W-1:0] writeback_way;
   logic [WRITEBACK_W-1:0] writeback_head;
   logic [WRITEBACK_W-1:0] writeback_tail;
   logic                writeback_room;

@@ -67,7 +67,7 @@ module request_queue
   logic                     store_push;
   logic                     store_pop;
   logic [STORE_DEPTH-1:0]   store_clk;
-  request_t                 store_data [STORE_DEPTH];
+  request_t [STORE_DEPTH-1:0] store_data;
 
   request_t                 next_request;
   logic                     next_valid;
@@ -75,10 +75,10 @@ module request_queue
   logic                     needs_line;
   logic                     dispatch;
 
-  logic [BANK_CREDIT_W-1:0] bank_credits [BANKS];
+  logic [BANKS-1:0][BANK_CREDIT_W-1:0] bank_credits;
   logic [BANKS-1:0]         bank_ready;
 
-  logic [BUFFER_W-1:0]      line_data [LINE_DEPTH];
+  logic [LINE_DEPTH-1:0][BUFFER_W-1:0] line_data;
   logic [LINE_PTR_W-1:0]    line_read;
   logic [LINE_PTR_W-1:0]    line_write;
   logic [LINE_PTR_W:0]      line_count;
@@ -260,9 +260,7 @@ module request_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < LINE_DEPTH; e++) begin
-        line_data[e] <= '0;
-      end
+      line_data <= '0;
     end else if (line_valid) begin
       line_data[line_write] <= line_buffer;
     end

@@ -25,7 +25,7 @@ module response_queue
   logic                  push;
   logic                  pop;
   logic [RSP_SLOTS-1:0]  entry_clk;
-  logic [WIDTH-1:0]      entry_data [RSP_SLOTS];
+  logic [RSP_SLOTS-1:0][WIDTH-1:0] entry_data;
 
   // Store every arrival but keep it only when it does not go straight out
   assign push = arrival & ~(grant & ~head_valid);
