@@ -65,3 +65,8 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 # the cells by 12% of their wire length, and its incremental route had not ended after 24
 # minutes. The timing ECO repairs the routed database against the partitions' final views.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Finishing
+# Stream each partition's own routed layout into the top's GDS, with the SRAM cells empty
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_ROOT)/build/$(block)/results/asap7/$(block)/base/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.*
