@@ -53,15 +53,18 @@ if {$dry_run} {
 note "corner $corner, output $output"
 
 # Find the corner's Liberty files as the platform names them
-set vt_list {}
+set shared $root/flow/common/levels.mk
+set channel [open $shared]
+set text [read $channel]
+close $channel
+if {![regexp -line {^export ASAP7_USE_VT = (.+)$} $text -> vts]} { cannot_run "no ASAP7_USE_VT in $shared" }
+set vts [string trim $vts]
 foreach config [list $root/flow/common/partition.mk $root/flow/llc_top/config.mk] {
   set channel [open $config]
   set text [read $channel]
   close $channel
-  if {![regexp -line {^export ASAP7_USE_VT = (.+)$} $text -> vts]} { cannot_run "no ASAP7_USE_VT in $config" }
-  lappend vt_list [string trim $vts]
+  if {[regexp -line {^\s*(export\s+)?ASAP7_USE_VT\s*[:+?]?=} $text]} { cannot_run "$config sets ASAP7_USE_VT apart from $shared" }
 }
-if {[lindex $vt_list 0] ne [lindex $vt_list 1]} { cannot_run "the levels use different threshold voltages: $vt_list" }
 set corner_variable [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
 if {![info exists ::env(FLOW_HOME)]} { cannot_run "FLOW_HOME is not set" }
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -69,7 +72,7 @@ set query $output/platform_libs.mk
 set channel [open $query w]
 puts $channel "include $platform/config.mk\nprint:\n\t@echo \$(\$(VAR))"
 close $channel
-if {[catch {exec make -s -f $query print VAR=$corner_variable PLATFORM_DIR=$platform "ASAP7_USE_VT=[lindex $vt_list 0]"} cell_libs]} {
+if {[catch {exec make -s -f $query print VAR=$corner_variable PLATFORM_DIR=$platform "ASAP7_USE_VT=$vts"} cell_libs]} {
   cannot_run "the platform's $corner_variable does not evaluate: $cell_libs"
 }
 set macro_libs [lmap macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} { string cat $platform/lib/NLDM/$macro.lib }]

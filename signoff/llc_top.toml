@@ -43,6 +43,17 @@ gds = "build/data_path/results/asap7/data_path/base/6_final.gds"
 lib = { slow = "build/abstracts/data_path/data_path_slow.lib", fast = "build/abstracts/data_path/data_path_fast.lib", typical = "build/abstracts/data_path/data_path_typical.lib" }
 
 # Ring-node crossings between ring_clk and core_clk
+# Interface-fixed bits
+[[allow]]
+what = "constant_output"
+names = ["da_cmd[0]", "da_cmd[1]", "da_cmd[2]", "da_cmd[3]", "da_cmd[4]", "da_cmd[5]", "da_cmd[6]", "da_cmd[7]", "da_cmd[8]", "da_cmd[9]", "da_cmd[10]", "da_cmd[11]", "da_cmd[12]", "da_cmd[13]", "da_cmd[14]", "da_cmd[15]"]
+reason = "reserved bits of the data-array command, zero (Interface, section Data-array port)"
+
+[[allow]]
+what = "unread_input"
+names = ["mreq_flit[0]", "mreq_flit[1]", "mreq_flit[2]", "mreq_flit[3]", "mreq_flit[4]", "mreq_flit[5]", "mreq_flit[6]", "mreq_flit[7]", "mreq_flit[8]", "mreq_flit[9]", "mreq_flit[10]", "mreq_flit[11]", "mreq_flit[12]", "mreq_flit[13]", "mreq_flit[14]", "mreq_flit[15]", "mreq_flit[16]", "mreq_flit[17]", "mreq_flit[18]", "mreq_flit[19]", "mreq_flit[20]"]
+reason = "reserved bits of the request flit, zero and ignored (Interface, section Request flit)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.cfg_request", "u_ring_node.cfg_ack", "u_ring_node.cfg_taken", "u_ring_node.stat_request", "u_ring_node.stat_ack"]
