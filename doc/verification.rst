@@ -164,11 +164,11 @@ Runs
      - latency probes, 1,024 lines preloaded, then 3,000 mixed requests at one
        per cycle with four bursts to one sub-bank
    * - ``+test=directed +seed=2``
-     - 20,000
+     - 20,500
      - latency of every sub-bank, victims, the pseudo-LRU tree steered to
        every way, free and reserved, RETRY, table full, refused fills, CANCEL,
        SETSTATE, ERROR, SEC-DED, one and two wrong check bits in every word,
-       tag parity, ring register rules
+       tag parity, ring register rules, ring frames that change no register
    * - ``+test=random1 +seed=5``
      - 6,600
      - random requests of every opcode over ten sets, random link timing
@@ -186,14 +186,15 @@ Runs
        visit, commands of every sub-bank waiting across the visits of their
        set and of the nine sets one bit away
    * - ``+test=decay +seed=9``
-     - 132,800
+     - 135,900
      - LOOKUPs without data access across two intervals, writes queued across
        their visit, sweep against write, credits held in a pass, P changes,
        a write queued behind its line's writeback in sub-banks 3 and 0, a
        writeback held back by demand of the other bank of its group, the line
        count of the deadline rule after a pass drops 2,385 lines, a pending
        command on way 4 during a visit, a pass that turns urgent under
-       LOOKUPs of the lines ahead of it
+       LOOKUPs of the lines ahead of it, neither earlier nor later than the
+       deadline rule allows
    * - ``+test=deadline +seed=10``
      - 61,000
      - two phases holding half the valid lines each, demand that takes every
@@ -208,15 +209,26 @@ Runs
        credits at the first permitted cycle, the ring during a core reset,
        ring resets that meet a configuration transfer
    * - ``+test=credits +seed=13``
-     - 35,500
+     - 38,100
      - ``mrsp`` and ``mdout`` credits held under load, slow links, the smallest
-       credit counts, a pass with two ``mdout`` credits, 100 ``mrsp`` credits
+       credit counts, a pass with two ``mdout`` credits, 100 ``mrsp`` credits,
+       requests that need no demand credit past a full demand queue
    * - ``+test=random3 +seed=14``
      - 9,500
      - random requests over forty sets
 
-All runs together simulate about 495,000 cycles and take about 13 s of
+All runs together simulate about 523,000 cycles and take about 13 s of
 Verilator time in the sign-off tool's bench check on a shared machine.
+
+The directed run ends with ring frames that must change no register. The
+bench writes 1 to ``INJECT`` of each sub-bank in turn and then 0 again, and
+after each write it reads ``INJECT`` of all four sub-banks, so a write may
+change only the node that its hop count names. Reads of every node follow
+whose write-data field holds 1, a legal ``INJECT`` value, and then frames that
+no node answers (op 0 or 3, hop 7, ``done`` set), each group followed by a read
+of every ``INJECT``. The reads that check carry 0xFFFF in their write-data
+field, which no node would take as a write, and the ring agent predicts every
+answer.
 
 The refresh run keeps commands waiting across a pass by holding its ``mdout``
 credits. Beside the four writeback tickets, 28 outgoing buffers and 8 ``mdout``
@@ -248,6 +260,19 @@ The credits run's ``mdout minimum`` case runs the pass of 16 dirty lines of coun
 memory, and the reads of the lines, which report them dirty, all arrive on
 ``mdout``.
 
+The credits run ends with a full demand queue. With ``mdout`` credits held
+back, the bench reads lines of sub-bank 0 one at a time until a ``READ`` gets
+no ``READ_DATA`` within 46 cycles because no outgoing buffer is free, and then
+sends seven more. The eight reads then fill the bank's demand queue in the data
+path and hold every demand credit of sub-bank 0. Only ``READ``, ``WRITE`` and
+``FILL`` need a demand credit (Specification, Pipeline), and ``READ_DATA`` may
+leave after the answers of later requests (Interface, Ordering rules). So a
+``LOOKUP`` hit, a ``LOOKUP`` miss, ``CANCEL`` with and without a reservation,
+``SETSTATE`` and an unknown opcode, sent to sub-bank 0 one at a time, must
+each be answered within 100 cycles while the reads still wait. On the RTL of
+``a13e0ec`` 33 reads issued before one waited, and every answer came within 8
+cycles.
+
 In the decay run a dirty line of count 0 waits for the pass of its phase while
 a stream of reads and writes keeps its sub-bank's demand queue busy. The stream
 writes the line 300 cycles after the pass starts, after its set was visited and
@@ -269,13 +294,21 @@ queue, with ``mdout`` held back, while the pass of phase 3 in the next interval
 visits the set. Only way 4 has a command waiting, so the pass must drop way 0
 (a later READ of it gets ``READ_MISS``) and keep way 4.
 
-In the urgent-pass case, 1,527 clean lines of phase 0 are filled into sub-bank 0
-in phase 12, and from 20 cycles before phase 16 the bench sends a LOOKUP of
-these lines to sub-bank 0 in every cycle. Every hit is ahead of the pass of
-phase 0, so each one counts in W. The deadline rule makes the sweep urgent by
-base + R - G - 4 W, and within 400 cycles after that some LOOKUP must be
-answered later than six cycles. On the RTL of ``784e7f2`` the first late answer
-came 10 cycles after the predicted one.
+In the urgent-pass case, 762 clean lines of phase 0 are filled into sub-bank 0
+in phase 12, in way 0 of most sets and way 1 of half of them, and from 20
+cycles before phase 16 the bench sends a LOOKUP of these lines to sub-bank 0 in
+every cycle. Every hit is ahead of the pass of phase 0, so each one counts in W.
+The deadline rule makes the sweep urgent by base + R - G - 4 W, and within 400
+cycles after that some LOOKUP must be answered later than six cycles.
+
+The case also bounds the urgent time from below. The number V of lines of
+sub-bank 0 that the shadow model may still hold valid bounds W and every sum of
+the rule, and at P = 7,904 no term of a later pass can come first, so no LOOKUP
+may be delayed before base + R - G - 4 V. W stays below 1,024, so a line count
+that is 1,024 too high would make the sweep urgent 4,096 cycles early, and a
+base that is too old would make it urgent at once. On the RTL of ``a13e0ec`` V
+was 1,282, which puts the earliest permitted cycle at 132,278, and the first
+late answer came at cycle 134,368, 10 cycles after the predicted one.
 
 The reset run ends with two ring resets that meet a configuration transfer in
 flight. The first falls inside a core reset of 600 cycles, after ``PHASE_LEN``,
@@ -500,6 +533,8 @@ Where the Interface leaves a point open, the bench takes these readings:
   reset reaches the registers through two register stages.
 * A write that flips a bit with ``INJECT`` keeps the check byte of the true
   data.
+* A read ignores the write-data field of its frame, and a frame that a node
+  passes on, answered or not, changes none of that node's registers.
 * A ``PHASE_LEN`` write in flight when ``ring_rst_n`` falls may reach the core
   side, but only for a while. The register reads its reset value after the ring
   reset, and the core side holds that value again within 64 ring cycles.

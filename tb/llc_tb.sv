@@ -1774,11 +1774,13 @@ module llc_tb;
     wait_quiet(0, "queued writeback");
   endtask
 
-  // Deadline rule under LOOKUPs: three clean lines of phase 0 in most sets of sub-bank 0. LOOKUPs of them in every
-  // cycle from the start of the next pass of phase 0 keep its visits out of the pipeline. A LOOKUP hit leaves its
-  // line in phase 0, so W keeps every line that the pass has not visited, and the sweep must turn urgent once the
-  // base is R - G - 4 x W cycles old. Its visits then delay the LOOKUPs.
+  // Deadline rule under LOOKUPs: clean lines of phase 0 in way 0 of most sets of sub-bank 0 and in way 1 of half of
+  // them. LOOKUPs of them in every cycle from the start of the next pass of phase 0 keep its visits out of the
+  // pipeline. A LOOKUP hit leaves its line in phase 0, so W keeps every line that the pass has not visited, and the
+  // sweep must turn urgent once the base is R - G - 4 x W cycles old, and not before. Its visits then delay the
+  // LOOKUPs. W stays below 1,024, so that a count 1,024 too high would turn the sweep urgent 4,096 cycles early.
   localparam int URGENT_BATCH = 16;
+  localparam int URGENT_SLOTS = 768;
   logic [39:0] urgent_lines[$];
 
   function automatic logic [39:0] lookup_line(input int way, input int local_set);
@@ -1797,13 +1799,13 @@ module llc_tb;
       @(posedge core_clk);
     $display("case: lines for the urgent pass (cycle %0d)", cycle);
     urgent_lines.delete();
-    for (int index = 0; index < 3 * 512; index++) begin
+    for (int index = 0; index < URGENT_SLOTS; index++) begin
       int local_set;
       local_set = index % 512;
       if (local_set == UPPER_SET || local_set == HELD_SET || local_set == FENCE_SET)
         continue;
       batch.push_back(lookup_line(index / 512, local_set));
-      if (batch.size() < URGENT_BATCH && index != 3 * 512 - 1)
+      if (batch.size() < URGENT_BATCH && index != URGENT_SLOTS - 1)
         continue;
       foreach (batch[i]) begin
         shadow_request(OP_LOOKUP, batch[i], 0, F_NO_GAP, txid);
@@ -1839,7 +1841,9 @@ module llc_tb;
   task automatic urgent_lookup_case();
     int     txid;
     int     index;
+    int     bank_lines;
     longint start;
+    longint earliest;
     longint latest;
     longint delayed;
     while (phase_start.size() < 16)
@@ -1851,11 +1855,22 @@ module llc_tb;
     latest = phase_start[12] + longint'(RETENTION) - 128 - 4 * longint'(urgent_lines.size()) + 400;
     while (cycle < start - 20)
       @(posedge core_clk);
-    $display("case: urgent pass under LOOKUPs (cycle %0d), urgent by cycle %0d at the latest", cycle, latest);
+
+    // Count every line of sub-bank 0 that may still be valid. That count bounds W and every sum of the rule from
+    // above, and with P at 7,904 no term beyond the running pass can come first, so the sweep cannot turn urgent
+    // before the base is R - G - 4 x (count) cycles old.
+    bank_lines = 0;
+    foreach (u_sb.shadow[key])
+      if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'd0)
+        bank_lines++;
+    earliest = phase_start[12] + longint'(RETENTION) - 128 - 4 * longint'(bank_lines);
+    $display("case: urgent pass under LOOKUPs (cycle %0d), %0d lines in sub-bank 0, urgent from cycle %0d to %0d",
+             cycle, bank_lines, earliest, latest);
     delayed = -1;
     index = 0;
     while (delayed < 0 && cycle < latest) begin
-      shadow_request(OP_LOOKUP, urgent_lines[urgent_lines.size() - 1 - index % 1024], 0, F_NO_GAP, txid);
+      shadow_request(OP_LOOKUP, urgent_lines[urgent_lines.size() - 1 - index % urgent_lines.size()], 0, F_NO_GAP,
+                     txid);
       index++;
       if (cycle > start && u_sb.latency_last > LOOKUP_LATENCY)
         delayed = cycle;
@@ -1864,6 +1879,9 @@ module llc_tb;
     if (delayed < 0)
       fail($sformatf("cycle %0d: %0d LOOKUPs of sub-bank 0 from cycle %0d, none delayed by the pass of phase 0 by cycle %0d",
                      cycle, index, start - 20, latest));
+    else if (delayed < earliest)
+      fail($sformatf("cycle %0d: LOOKUP delayed at cycle %0d, %0d cycles into the pass, before the rule allows (cycle %0d)",
+                     cycle, delayed, delayed - start, earliest));
     else
       $display("urgent pass: first LOOKUP answered after %0d cycles at cycle %0d, %0d cycles into the pass",
                u_sb.latency_last, delayed, delayed - start);
@@ -2249,6 +2267,109 @@ module llc_tb;
     wait_quiet(0, "many mrsp credits");
     check_request_counters("many mrsp credits");
     u_sb.check_quiet("credits");
+    full_demand_queue_case();
+  endtask
+
+  // Demand commands that one bank may queue in the data path, one for each demand credit of its sub-bank
+  localparam int DEMAND_QUEUE_DEPTH = 8;
+
+  // Lines of the full demand queue case, way 0 of sets 200 up of sub-bank 0
+  function automatic logic [39:0] queue_line(input int index);
+    return make_line(29'h6C0 + 29'(index), set_of_local(2'd0, 9'(200 + index)));
+  endfunction
+
+  // Eight READs of sub-bank 0 wait in its demand queue and hold every demand credit of the sub-bank. Requests that
+  // need no demand credit must still be answered, ahead of the READ_DATA of those reads.
+  task automatic full_demand_queue_case();
+    request_t    r;
+    request_t    probes[$];
+    int          txid;
+    int          reads;
+    int          waited;
+    int          slowest;
+    bit          blocked;
+    $display("case: requests past a full demand queue (cycle %0d)", cycle);
+
+    // Fill way 0 of ten empty sets
+    for (int i = 0; i < 10; i++) begin
+      r = make_expect(OP_LOOKUP, queue_line(i), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, queue_line(i), 3'd0, 2'd2, 1'b0, 20'h7200 + i, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "full demand queue lines");
+
+    // Read with mdout held until a read cannot issue, then queue seven more behind it
+    withhold(LINK_MDOUT, 1);
+    blocked = 0;
+    reads = 0;
+    while (!blocked && reads < 60) begin
+      r = make_expect(OP_READ, queue_line(reads % 8), 0, 0, 0, 20'h7200 + reads % 8, RSP_READ_DATA, 3'd0, 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      reads++;
+      repeat (6) @(posedge core_clk);
+      repeat (40) begin
+        if (!u_sb.txid_busy(txid))
+          break;
+        @(posedge core_clk);
+      end
+      blocked = u_sb.txid_busy(txid);
+    end
+    if (!blocked) begin
+      fail($sformatf("cycle %0d: reads of sub-bank 0 never waited with mdout credits held", cycle));
+      withhold(LINK_MDOUT, 0);
+      wait_quiet(0, "full demand queue");
+      return;
+    end
+    for (int i = 1; i < DEMAND_QUEUE_DEPTH; i++) begin
+      r = make_expect(OP_READ, queue_line(i % 8), 0, 0, 0, 20'h7200 + i % 8, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    repeat (40) @(posedge core_clk);
+    $display("sub-bank 0: %0d reads issued, %0d wait for the data array (cycle %0d)", reads - 1, DEMAND_QUEUE_DEPTH,
+             cycle);
+
+    // Send a hit, a miss, both CANCEL answers, a SETSTATE and an unknown opcode, one at a time
+    r = make_expect(OP_LOOKUP, queue_line(8), 0, 0, 0, 0, RSP_HIT, 3'd0, 2'd2, 1'b0, '0);
+    probes.push_back(r);
+    r = make_expect(OP_LOOKUP, queue_line(10), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    probes.push_back(r);
+    r = make_expect(OP_CANCEL, queue_line(10), 3'd0, 0, 0, 0, RSP_CANCEL_ACK, 3'd0, 2'd0, 1'b0, '0);
+    probes.push_back(r);
+    r = make_expect(OP_CANCEL, queue_line(10), 3'd0, 0, 0, 0, RSP_CANCEL_NORESV, 3'd0, 2'd0, 1'b0, '0);
+    probes.push_back(r);
+    r = make_expect(OP_SETSTATE, queue_line(9), 0, 2'd1, 0, 0, RSP_STATE_ACK, 3'd0, 2'd1, 1'b0, '0);
+    probes.push_back(r);
+    r = make_expect(4'd7, queue_line(11), 0, 0, 0, 0, RSP_ERROR, 3'd0, 2'd0, 1'b0, '0);
+    probes.push_back(r);
+    slowest = 0;
+    foreach (probes[i]) begin
+      issue(probes[i], F_NO_GAP, txid);
+      waited = 0;
+      while (u_sb.txid_busy(txid) && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_sb.txid_busy(txid)) begin
+        fail($sformatf("cycle %0d: %s of sub-bank 0 not answered in %0d cycles while %0d reads held its demand credits",
+                       cycle, op_name(probes[i].op), waited, DEMAND_QUEUE_DEPTH));
+        break;
+      end
+      if (waited > slowest)
+        slowest = waited;
+    end
+    if (u_sb.outstanding < DEMAND_QUEUE_DEPTH)
+      fail($sformatf("cycle %0d: only %0d requests open, some reads issued while mdout was held", cycle,
+                     u_sb.outstanding));
+    $display("requests past the full demand queue answered within %0d cycles of their sending (cycle %0d)", slowest,
+             cycle);
+    withhold(LINK_MDOUT, 0);
+    wait_quiet(0, "full demand queue");
+    check_request_counters("full demand queue");
+    u_sb.check_quiet("full demand queue");
   endtask
 
   // Ring register rules
@@ -2318,7 +2439,40 @@ module llc_tb;
       check_phase_register(k, -300, (k - 1) % 4);
       check_phase_register(k, 300, k % 4);
     end
+    ring_passing_frames();
     check_request_counters("ring");
+  endtask
+
+  // A frame that a node passes on, or a read that it answers, changes none of its registers. The reads of INJECT
+  // that check this carry 0xFFFF, which no node takes as a write, and the model predicts every answer.
+  task automatic ring_passing_frames();
+    logic [46:0] frame;
+    int          ids[$];
+    $display("case: ring frames that change nothing (cycle %0d)", cycle);
+
+    // Write 1 to each sub-bank's INJECT in turn and read all four back
+    for (int hop = 1; hop < 5; hop++) begin
+      ids.push_back(u_ring.post(2'd2, 3'(hop), REG_INJECT, 16'd1, 16'h0, 0, '0));
+      for (int node = 1; node < 5; node++)
+        ids.push_back(u_ring.post(2'd1, 3'(node), REG_INJECT, 16'hFFFF, 16'h0, 0, '0));
+      ids.push_back(u_ring.post(2'd2, 3'(hop), REG_INJECT, 16'd0, 16'h0, 0, '0));
+    end
+
+    // Send reads whose write data is a legal INJECT value, then read every INJECT back
+    for (int node = 0; node < 6; node++)
+      ids.push_back(u_ring.post(2'd1, 3'(node), REG_INJECT, 16'd1, 16'h0, 0, '0));
+    for (int node = 1; node < 6; node++)
+      ids.push_back(u_ring.post(2'd1, 3'(node), REG_INJECT, 16'hFFFF, 16'h0, 0, '0));
+
+    // Repeat with frames that no node answers
+    ids.push_back(u_ring.post(2'd3, 3'd2, REG_INJECT, 16'd1, 16'h0, 0, '0));
+    ids.push_back(u_ring.post(2'd0, 3'd1, REG_INJECT, 16'd1, 16'h0, 0, '0));
+    ids.push_back(u_ring.post(2'd2, 3'd7, REG_INJECT, 16'd1, 16'h0, 0, '0));
+    ids.push_back(u_ring.post_frame({2'd2, 3'd1, REG_INJECT, 16'd1, 16'h0, 1'b1, 1'b0}));
+    for (int node = 1; node < 6; node++)
+      ids.push_back(u_ring.post(2'd1, 3'(node), REG_INJECT, 16'hFFFF, 16'h0, 0, '0));
+    while (ids.size() > 0)
+      u_ring.wait_result(ids.pop_front(), frame);
   endtask
 
   // Run selection
