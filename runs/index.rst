@@ -320,6 +320,61 @@ from route-3 on from the second, where hold is after repair.
      -
      -
      - `second routing pass <second_routing.rst>`_
+   * - top-route-3 (sign-top-3)
+     - ``llc_top``
+     - GDS, sign-off run without DRC
+     - -87.2
+     -
+     - -78.1 (FF)
+     - 0
+     - 0 (router)
+     -
+     - 14,998
+     - `third pass <third_pass.rst>`_
+   * - flat-top-3
+     - all
+     - flat timing, SS and FF
+     - -182.2
+     - -8,440
+     - -87.8 (FF)
+     -
+     -
+     -
+     -
+     - `third pass <third_pass.rst>`_
+   * - top-eco-3
+     - ``llc_top``
+     - ECO, stopped in detailed routing
+     - +11.7 (flow)
+     -
+     - -58.0 (flow)
+     -
+     -
+     -
+     -
+     - `third pass <third_pass.rst>`_
+   * - ts-p3 (sign-ts-p3)
+     - ``tag_subbank``
+     - GDS after ECO, sign-off run with --only
+     - pass
+     -
+     - pass
+     - 0
+     - pass
+     -
+     - 24,500
+     - `third pass <third_pass.rst>`_
+   * - dp-p3
+     - ``data_path``
+     - ECO when the pass ended
+     - +7.0 (flow, global route)
+     -
+     - +10.0 (flow)
+     -
+     -
+     -
+     -
+     - `third pass <third_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -55,6 +55,21 @@ names = ["mreq_flit[0]", "mreq_flit[1]", "mreq_flit[2]", "mreq_flit[3]", "mreq_f
 reason = "reserved bits of the request flit, zero and ignored (Interface, section Request flit)"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset enters only the top's two-stage reset synchronizer, which asserts at once and releases on the second core_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "the ring reset enters only the top's two-stage reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["u_data_path.memreq_flit", "u_data_path.rdrsp_flit"]
+reason = "the data path drives the reserved and fixed-code bits of these flits constant (Interface, sections Memory request flit and Response flit), so its timing view has no clock arc for them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.cfg_request", "u_ring_node.cfg_ack", "u_ring_node.cfg_taken", "u_ring_node.stat_request", "u_ring_node.stat_ack"]
 reason = "four-phase handshake flags of the configuration and statistics transfers, each into a two-stage synchronizer"

@@ -16,16 +16,19 @@ data pins, the top's logic in the band between them. The routed data path
 (run dp-exp-2) and the routed sub-bank of the first pass (run eco-1) are in
 [doc/images](doc/images/data_path_route_dp2.png).*
 
-The design is not signed off. In the second routing pass, on the RTL of
-`784e7f2`, both partitions reached GDS and a sign-off run: `tag_subbank`
-(sign-4) passes its timing, layout, DRC, LVS, IR-drop, power, bench, coverage
-and gate-simulation checks and fails the mutant check (25 of 30) and the RTL
-comparison, which does not pair the registers of multi-dimensional arrays;
-`data_path` (sign-dp-1) misses setup by 11.7 ps on two input paths and 30 ps on
-eight output ports, and leaves 147 pins over the slew limit. The data path's
-band grew from 42 to 56 um, which moved the die. The top was in detailed
-routing when this pass ended (8 violations after its sixth iteration), so it
-has no sign-off run, flat timing, skew across levels or IR drop yet. Figures name their runs (records in
+The design is not signed off. In the third pass (record in
+[runs/third_pass.rst](runs/third_pass.rst)) the top reached GDS for the first
+time (top-route-3, on the second-pass partitions) and had its first sign-off
+run (sign-top-3): LVS, grid, routing, power, equivalence, the RTL comparison
+and gate simulation pass; setup misses by 87 ps and hold by 78 ps at FF, the
+static IR drop is 5.8% (VDD) and 6.7% (VSS) against 2.2%, and core-clock skew
+across both levels is 256 ps at SS in flat timing, from the top's own tree. The
+top's pin order, channels, SLVT share, floorplan and scan shift (27,500 flops)
+pass. State arrays in the RTL are now packed (`a13e0ec`), so that the RTL
+comparison pairs registers by name; the sub-bank rebuilt from it (ts-p3) passes
+23 sign-off checks with --only, timing and DRC among them. The data path was
+in its ECO when the build machine was replaced, which lost every build result,
+so both partitions are being built again from the committed flow. Figures name their runs (records in
 [runs/](runs/index.rst)). RTL freeze has not been declared.
 
 ## Targets and results
