@@ -1,0 +1,13 @@
+# Top repair after the tree
+
+source $::env(COMMON_DIR)/post_cts.tcl
+
+# Repair slew and load on the reordered scan links
+# The reorder joins flops of different leaves by new wires, and the top skips the repair at
+# global route, so those links kept up to 960 ps of slew into SI pins (sign-top-3).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Repair timing again around the new buffers and legalize
+repair_timing_helper -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
