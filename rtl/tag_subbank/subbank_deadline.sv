@@ -167,7 +167,7 @@ module subbank_deadline
       if (tally_visit && tally_visit_phase == 2'(q)) begin
         lines_next[q] = lines_next[q] - (LINES_W+2)'(tally_drops);
       end
-      if (lines_next[q][LINES_W+1]) begin
+      if ((lines_next[q] >> (LINES_W + 1)) != 0) begin
         lines_next[q] = '0;
       end
     end
@@ -178,7 +178,7 @@ module subbank_deadline
       lines <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        lines[q] <= lines_next[q][LINES_W-1:0];
+        lines[q] <= LINES_W'(lines_next[q]);
       end
     end
   end
