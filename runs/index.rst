@@ -375,6 +375,28 @@ from route-3 on from the second, where hold is after repair.
      -
      -
      - `third pass <third_pass.rst>`_
+   * - ts-p4
+     - ``tag_subbank``
+     - routed, stopped in the ECO (RTL before ``65dd22c``)
+     - +22.3 (flow)
+     -
+     - +3.0 (flow)
+     -
+     - 0
+     -
+     - 24,444
+     - `fourth pass <fourth_pass.rst>`_
+   * - dp-p4
+     - ``data_path``
+     - detailed routing when the pass ended
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `fourth pass <fourth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

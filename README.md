@@ -26,9 +26,12 @@ across both levels is 256 ps at SS in flat timing, from the top's own tree. The
 top's pin order, channels, SLVT share, floorplan and scan shift (27,500 flops)
 pass. State arrays in the RTL are now packed (`a13e0ec`), so that the RTL
 comparison pairs registers by name; the sub-bank rebuilt from it (ts-p3) passes
-23 sign-off checks with --only, timing and DRC among them. The data path was
-in its ECO when the build machine was replaced, which lost every build result,
-so both partitions are being built again from the committed flow. Figures name their runs (records in
+23 sign-off checks with --only, timing and DRC among them. The build machine
+was then replaced, which lost every build result. In the fourth pass (record in
+[runs/fourth_pass.rst](runs/fourth_pass.rst)) a CI trial found that the
+four-state check no longer compiled the packed RTL in Icarus, which `65dd22c`
+fixes; the sub-bank then had to be built again, and the data path was still
+routing when the pass ended, so no level has a current layout or sign-off run. Figures name their runs (records in
 [runs/](runs/index.rst)). RTL freeze has not been declared.
 
 ## Targets and results
