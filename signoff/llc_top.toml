@@ -223,5 +223,5 @@ output_ns = [0.0, 3.0]
 # Coverage
 [[coverage.exclude]]
 module = "subbank_deadline"
-text = ["if (lines_next[q][LINES_W+1]) begin"]
+text = ["if ((lines_next[q] >> (LINES_W + 1)) != 0) begin"]
 reason = "the count of valid lines of a phase cannot go below zero: every meta write takes off only a line that its row holds valid in that phase, every visit takes off only lines that it drops, and the Murphi pipeline model proves that no meta write works on a stale row, so the clamp to zero is never taken"
