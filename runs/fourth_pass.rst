@@ -66,10 +66,35 @@ written for: ``c_ahead`` inverted in the sub-bank (survivor 98) and
 ``base_shift`` stuck at 1 in the deadline unit (survivor 109). The sub-bank's
 own mutant check was not run again in this pass.
 
+Data path
+---------
+
+The data path (dp-p4, from ``e078ed2``, whose data-path RTL is unchanged by
+``65dd22c``) routed with no violation. It was stopped before its ECO, so that a
+sign-off run with --only could judge the routed layout in the time left
+(sign-dp-p4, 8 cores):
+
+.. code-block:: text
+
+   PASS  placement, size, grid, macros, lvs, parasitics, corners, routing, drc
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.008511 ns, da_rdata[122] to da_rdata_q[122]$_DFF_P_/D; 5 of 18852 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 18 pins over; worst g_bank[0].u_demand_queue/_3027_/B 0.3282 ns (at most 0.32)
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row data_path:clocks: remove the row
+
+Against sign-dp-1 of the second pass, setup improved from -11.7 ps on input
+paths and -30.0 ps on output ports to -8.5 ps on five input paths, and the
+slew misses fell from 147 pins to 18. Hold passes at every corner (+5.1 ps),
+and the clock checks pass, so the data path's clock row was taken out of the
+pending list. The ECO, which repairs exactly these two kinds of miss, has not
+run on this layout. The run left out the function checks, the RTL comparison,
+equivalence, crossings, power and IR drop.
+
 Not run
 -------
 
-The data path was in detailed routing when the pass ended (dp-p4, 521
-violations at 60% of the first iteration). No partition view was written, so
-the top was not built, and none of the top's fixes of this pass (slew and load
-repair after the scan reorder) has run. No sign-off run was made on a layout.
+No partition view was written, so the top was not built, and none of the
+top's fixes of this pass (slew and load repair after the scan reorder) has
+run. The sub-bank has no layout of its current RTL.

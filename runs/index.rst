@@ -386,15 +386,15 @@ from route-3 on from the second, where hold is after repair.
      -
      - 24,444
      - `fourth pass <fourth_pass.rst>`_
-   * - dp-p4
+   * - dp-p4 (sign-dp-p4)
      - ``data_path``
-     - detailed routing when the pass ended
+     - GDS before the ECO, sign-off run with --only
+     - -8.5
+     - -24.4
+     - +5.1
      -
-     -
-     -
-     -
-     -
-     -
+     - pass
+     - 14,893 (die)
      -
      - `fourth pass <fourth_pass.rst>`_
 

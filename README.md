@@ -30,8 +30,10 @@ comparison pairs registers by name; the sub-bank rebuilt from it (ts-p3) passes
 was then replaced, which lost every build result. In the fourth pass (record in
 [runs/fourth_pass.rst](runs/fourth_pass.rst)) a CI trial found that the
 four-state check no longer compiled the packed RTL in Icarus, which `65dd22c`
-fixes; the sub-bank then had to be built again, and the data path was still
-routing when the pass ended, so no level has a current layout or sign-off run. Figures name their runs (records in
+fixes, so the sub-bank must be built again. The data path routed clean
+(dp-p4) and, before its ECO, misses setup by 8.5 ps on five input paths and
+slew on 18 pins, with hold, DRC, LVS and clock checks passing (sign-dp-p4, a
+run with --only). The top has not been rebuilt. Figures name their runs (records in
 [runs/](runs/index.rst)). RTL freeze has not been declared.
 
 ## Targets and results
