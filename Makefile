@@ -92,6 +92,8 @@ $(BUILD_DIR)/$(1)/final.done: $(BUILD_DIR)/$(1)/final.fingerprint $(BUILD_DIR)/$
 	$$(call flow,$(1)) do-finish
 	$$(call flow,$(1)) do-gds
 	$$(call flow,$(1)) cell_report REPORT_STAGE=6_final
+	@# Keep the routed database, which the ECO starts from however often it runs
+	for suffix in odb sdc spef; do cp $$(call result,$(1))/6_final.$$$$suffix $$(call result,$(1))/6_0_routed.$$$$suffix; done
 	touch $$@
 
 # Repair the last timing misses on the routed database, then report and stream it again
@@ -100,7 +102,15 @@ eco-$(1): $(BUILD_DIR)/$(1)/eco.done
 
 $(BUILD_DIR)/$(1)/eco.done: $(BUILD_DIR)/$(1)/eco.fingerprint $(BUILD_DIR)/$(1)/final.done
 	@echo "$(1): timing ECO"
-	$$(call flow,$(1)) run 'RUN_SCRIPT=$$$$(ECO_SCRIPT)' RUN_LOG_NAME_STEM=6_eco
+	@# Run it again, in a new session, while each attempt finds new pins without access points
+	rm -f $$(call result,$(1))/6_eco_stuck_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  before=$$$$(cat $$(call result,$(1))/6_eco_stuck_pins.txt 2>/dev/null | wc -l); \
+	  $$(call flow,$(1)) run 'RUN_SCRIPT=$$$$(ECO_SCRIPT)' RUN_LOG_NAME_STEM=6_eco && break; \
+	  after=$$$$(cat $$(call result,$(1))/6_eco_stuck_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$$$after -le $$$$before ] || [ $$$$attempt -eq 5 ]; then exit 1; fi; \
+	  echo "$(1): ECO attempt $$$$attempt found pins without access points, running it again"; \
+	done
 	$$(call flow,$(1)) do-6_report do-gds
 	$$(call flow,$(1)) cell_report REPORT_STAGE=6_final
 	touch $$@

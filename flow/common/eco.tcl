@@ -1,12 +1,13 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# Start from the routed database that the final stage kept, not from an earlier ECO's result
+load_design 6_0_routed.odb 6_0_routed.sdc
 
 # Time with the routed parasitics and the tree as built
 # The parasitics come before the SDC, which picks the budgets' reference pin from the
 # clock arrivals that it finds.
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_0_routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -50,6 +51,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Unroute the nets of pins that an earlier attempt found without an access point
+# The router can stop on such a pin (DRT-1231), on a net that the ECO did not touch, next to
+# a cell that moved. A second detailed_route in the same session then left 2,394 violations
+# that 64 iterations did not reduce (data path, fifth pass), so the attempt ends here, the
+# pin is written down, and make runs the whole ECO again in a new session.
+set stuck_file $::env(RESULTS_DIR)/6_eco_stuck_pins.txt
+set stuck_pins {}
+if { [file exists $stuck_file] } {
+  set handle [open $stuck_file]
+  set stuck_pins [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+foreach name $stuck_pins {
+  set iterm [$block findITerm $name]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    error "ECO: pin $name from $stuck_file is not found"
+  }
+  set net [$iterm getNet]
+  dict set changed_nets [$net getName] $net
+  utl::info FLW 962 "ECO: pin $name had no access point; its net [$net getName] is routed again."
+}
+
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -59,34 +82,32 @@ dict for {name net} $changed_nets {
 utl::info FLW 961 "ECO: [dict size $changed_nets] nets to route again."
 global_route -end_incremental
 
-# Route the changed nets, then fill and connect the new cells
-# The router can stop on a pin that has no access point (DRT-1231), on a net that the ECO
-# did not touch, next to a cell that moved. The wires of that pin's net then go as well,
-# and the router starts again, at most four times.
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 } message]
-  set text [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
+# Route the changed nets
+utl::teeStringBegin
+set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 } message]
+set text [utl::teeStringEnd]
+if { $failed } {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if { $message != "DRT-1231" || [llength $pins] == 0 || $attempt >= 4 } {
-    error "ECO routing failed on attempt $attempt: $message"
+  if { $message != "DRT-1231" || [llength $pins] == 0 } {
+    error "ECO routing failed: $message"
   }
+  set handle [open $stuck_file a]
   foreach {line name} $pins {
-    set iterm [$block findITerm $name]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      error "ECO routing: pin $name without access point is not found"
-    }
-    set wire [[$iterm getNet] getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    utl::info FLW 962 "ECO: pin $name has no access point; its net [[$iterm getNet] getName] is routed again."
+    puts $handle $name
   }
+  close $handle
+  utl::warn FLW 963 "ECO: [expr {[llength $pins] / 2}] pins without access point; run the ECO again."
+  exit 3
 }
+
+# Stop on any violation left, since the sign-off tool's routing check allows none
+set violations [regexp -all -line {^violation type:} [read [open $::env(REPORTS_DIR)/eco_route_drc.rpt]]]
+if { $violations > 0 } {
+  error "ECO routing left $violations violations, see eco_route_drc.rpt"
+}
+
+# Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -59,6 +59,7 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 # The partitions are sinks of the top's tree, and the tree builder takes their insertion delay
 # from the clock tree path arcs of their timing views.
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 
 # Routing
 # Route without the repair at global route. After the tree (+51 ps) the global-route

@@ -12,6 +12,19 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+
+# Add one M6 pair across the rows above the sub-banks
+# Those rows lie between the sub-banks' halo and the core edge, where the 5.4 um pitch puts
+# no M6 pair, so their rails were fed only from the strip's ends (sign-top-3: 5.8% drop on
+# VDD and 6.7% on VSS, at the clock buffers there).
+source $::env(LEVEL_DIR)/list_outline.tcl
+set outline [read_outline $::env(SOUTH_PIN_LIST)]
+set strip_bottom [expr {[dict get $outline die_height] - 2 * [dict get $outline margin] \
+  - [dict get $outline north_gap] + $::env(MACRO_HALO)}]
+set core_height [expr {[dict get $outline die_height] - 2 * [dict get $outline margin]}]
+set strip_offset [expr {($strip_bottom + $core_height) / 2.0 - 0.336}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+  -offset [format %.3f $strip_offset] -number_of_straps 1
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4

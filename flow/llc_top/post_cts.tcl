@@ -1,5 +1,9 @@
 # Top repair after the tree
 
+# Balance the partitions' clocks against the top's registers, before the SDC is read again
+set_propagated_clock [all_clocks]
+source $::env(LEVEL_DIR)/clock_balance.tcl
+
 source $::env(COMMON_DIR)/post_cts.tcl
 
 # Repair slew and load on the reordered scan links
