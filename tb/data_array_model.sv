@@ -15,11 +15,16 @@ module data_array_model
   localparam int ROWS = 4 * 512 * 8;
   localparam int READ_LATENCY = 4;
 
+  // A line keeps its phase until it is accessed, so its next refresh comes with the next pass of that phase, at least
+  // 4P less the 16,384 cycles that a pass can run late after its boundary
+  localparam longint REFRESH_REPEAT = 1024;
+
   // Row storage and restore times
   logic [575:0] rows [ROWS];
   longint       restored [ROWS];
   bit           written [ROWS];
   int           pending_writes [ROWS];
+  longint       last_refresh [ROWS];
   logic [575:0] row_errors [int];
 
   // Slot ownership and read pipeline
@@ -41,6 +46,7 @@ module data_array_model
       written[r] = 0;
       restored[r] = 0;
       pending_writes[r] = 0;
+      last_refresh[r] = -REFRESH_REPEAT;
     end
     reads_issued = 0;
     reset_grace = 0;
@@ -63,6 +69,7 @@ module data_array_model
     for (int r = 0; r < ROWS; r++) begin
       written[r] = 0;
       pending_writes[r] = 0;
+      last_refresh[r] = -REFRESH_REPEAT;
     end
     row_errors.delete();
     reads_issued = 0;
@@ -190,6 +197,7 @@ module data_array_model
                            cycle, cmd_bank, cmd_set, cmd_way, cycle - restored[row]));
           end
           restored[row] = cycle;
+          last_refresh[row] = -REFRESH_REPEAT;
           entry.index = reads_issued;
           entry.bank = cmd_bank;
           entry.local_set = cmd_set;
@@ -207,6 +215,7 @@ module data_array_model
           rows[row] = da_wdata;
           written[row] = 1;
           restored[row] = cycle;
+          last_refresh[row] = -REFRESH_REPEAT;
           if (row_errors.exists(row))
             row_errors.delete(row);
           if (pending_writes[row] > 0)
@@ -226,7 +235,11 @@ module data_array_model
             fail($sformatf("cycle %0d: decayed line refreshed, bank %0d set %0d way %0d not restored for %0d cycles",
                            cycle, cmd_bank, cmd_set, cmd_way, cycle - restored[row]));
           end
+          if (cycle - last_refresh[row] < REFRESH_REPEAT)
+            fail($sformatf("cycle %0d: bank %0d set %0d way %0d refreshed again %0d cycles after its last refresh, with no access between",
+                           cycle, cmd_bank, cmd_set, cmd_way, cycle - last_refresh[row]));
           restored[row] = cycle;
+          last_refresh[row] = cycle;
         end
         default: ;
       endcase

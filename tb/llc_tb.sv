@@ -334,11 +334,15 @@ module llc_tb;
     end
   endtask
 
+  // Time at which rst_n last fell
+  realtime reset_time;
+
   // Assert rst_n between two edges and hold it; returns after the release
   task automatic pulse_core_reset(input int low_cycles, input bit exact_far_credits);
     @(posedge core_clk);
     #(period_ns * (0.15 + 0.7 * real'($urandom % 100) / 100.0));
     rst_n = 1'b0;
+    reset_time = $realtime;
     set_core_state(2);
     forget_traffic();
     if (exact_far_credits) begin
@@ -1031,6 +1035,100 @@ module llc_tb;
   task automatic test_refresh();
     watchdog_limit = 60000;
     run_vectors("refresh");
+    ticket_rotation_case();
+  endtask
+
+  // Lines of the ticket cases, from an empty slice: a dirty line of count 0 in set 100 of sub-bank 2 and in sets 200
+  // and 300 of sub-bank 1 for the pass of phase 0, one in set 20 of sub-bank 1 for the pass of phase 1, and clean
+  // lines in sets 400 to 409 of sub-bank 1 to read
+  function automatic logic [39:0] ticket_line(input int bank, input int local_set);
+    return make_line(29'h1F00 + 29'(bank), set_of_local(2'(bank), 9'(local_set)));
+  endfunction
+
+  function automatic int unsigned ticket_id(input int bank, input int local_set);
+    return 20'h7800 + 512 * bank + local_set;
+  endfunction
+
+  task automatic fill_ticket_line(input int bank, input int local_set, input bit dirty);
+    request_t r;
+    int       txid;
+    r = make_expect(OP_LOOKUP, ticket_line(bank, local_set), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    issue(r, F_NO_GAP, txid);
+    r = make_expect(OP_FILL, ticket_line(bank, local_set), 3'd0, dirty ? 2'd3 : 2'd2, dirty,
+                    ticket_id(bank, local_set), RSP_FILL_ACK, 3'd0, dirty ? 2'd3 : 2'd2, dirty, '0);
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  // Check that a pass wrote a line back with its own data
+  task automatic expect_written_back(input int bank, input int local_set, input string where);
+    longint key;
+    key = longint'(ticket_line(bank, local_set));
+    if (!u_sb.memory.exists(key) || u_sb.memory[key] != line_data(ticket_id(bank, local_set)))
+      fail($sformatf("cycle %0d: %s: the dirty line in set %0d of sub-bank %0d was not written back", cycle, where,
+                     local_set, bank));
+  endtask
+
+  // With credits to spare every bank holds a writeback ticket, and a bank whose writeback arrives gets the next one.
+  // Sub-bank 2 writes back first, which leaves the rotation pointing at bank 3, so sub-bank 1 must then be served
+  // after banks 3 and 0, which hold their tickets, are passed over.
+  task automatic ticket_rotation_case();
+    request_t r;
+    int       txid;
+    int       reads;
+    $display("case: writeback ticket rotation (cycle %0d)", cycle);
+    watchdog_limit = cycle + 40000;
+
+    // Start from an empty slice
+    pulse_core_reset(20, 0);
+    wait_ready();
+    fork
+      settle_ring_after_reset();
+    join_none
+
+    // Fill the lines after the passes of their phases
+    wait_phase(0, 2000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(2, 100, 1);
+    fill_ticket_line(1, 200, 1);
+    fill_ticket_line(1, 300, 1);
+    wait_quiet(0, "ticket lines");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
+    wait_phase(1, 2000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(1, 20, 1);
+    for (int i = 0; i < 10; i++)
+      fill_ticket_line(1, 400 + i, 0);
+    wait_quiet(0, "queued read lines");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
+
+    // Check the writebacks of the pass of phase 0
+    wait_phase(4, 3000);
+    $display("writebacks of the pass of phase 0: %0d %0d %0d %0d (cycle %0d)", u_sb.writebacks[0],
+             u_sb.writebacks[1], u_sb.writebacks[2], u_sb.writebacks[3], cycle);
+    expect_written_back(2, 100, "ticket rotation");
+    expect_written_back(1, 200, "ticket rotation");
+    expect_written_back(1, 300, "ticket rotation");
+
+    // Leave reads of sub-bank 1 waiting in its demand queue, with mdout held, while the pass of phase 1 writes back
+    // the line in set 20. The waiting reads were queued before the writeback, so they must not wait for it.
+    $display("case: reads queued ahead of a writeback (cycle %0d)", cycle);
+    withhold(LINK_MDOUT, 1);
+    for (reads = 0; reads < 40; reads++) begin
+      r = make_expect(OP_READ, ticket_line(1, 400 + reads % 10), 0, 0, 0, ticket_id(1, 400 + reads % 10),
+                      RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_phase(5, 0);
+    if (u_sb.outstanding < 8)
+      fail($sformatf("cycle %0d: only %0d reads wait at the start of the pass of phase 1", cycle, u_sb.outstanding));
+    wait_phase(5, 2000);
+    withhold(LINK_MDOUT, 0);
+    wait_quiet(0, "reads queued ahead of a writeback");
+    expect_written_back(1, 20, "reads queued ahead of a writeback");
+    u_sb.check_quiet("ticket rotation");
   endtask
 
   // Requests checked by the shadow model
@@ -2133,6 +2231,7 @@ module llc_tb;
     check_request_counters("after the ring reset");
     u_sb.check_quiet("reset");
     test_ring_reset_in_transfer();
+    counters_across_core_reset();
   endtask
 
   // Ring resets that meet the configuration handshake in flight: inside a long core reset, where the ring side
@@ -2217,6 +2316,107 @@ module llc_tb;
     check_phase_register(3, 300, 3);
     check_request_counters("after the ring resets in transfer");
     u_sb.check_quiet("ring reset in transfer");
+  endtask
+
+  // Counter reads across a core reset. The core side loads no status word while it is in reset, so a read that the
+  // node answers before its refusals start returns the figure from before the reset. After them a read returns the
+  // figure counted since the release, or the old copy while that is at most 16 ring cycles old. Each round reads one
+  // counter in every ring cycle and drops rst_n at another offset from the ring clock, so that the reset meets the
+  // status handshake in each of its states.
+  localparam int STATUS_ROUNDS = 24;
+  localparam int STATUS_READS = 48;
+
+  function automatic logic [39:0] status_line(input int round);
+    return make_line(29'h6E0 + 29'(round), set_of_local(2'd0, 9'(300 + round)));
+  endfunction
+
+  task automatic counters_across_core_reset();
+    request_t    r;
+    int          txid;
+    int          hop;
+    logic [7:0]  addr;
+    int          figure;
+    logic [39:0] line;
+    int          ids[$];
+    logic [46:0] frame;
+    int          refused;
+    int          early;
+    int          late;
+    int          fresh;
+    bit          seen_refusal;
+    string       name;
+    real         age;
+    $display("case: counter reads across a core reset (cycle %0d)", cycle);
+    watchdog_limit += STATUS_ROUNDS * 2500;
+    for (int round = 0; round < STATUS_ROUNDS; round++) begin
+      hop = (round % 2 == 0) ? HOP_DATA : 1;
+      addr = (round % 2 == 0) ? REG_ECC_CORR : REG_LOOKUPS;
+      name = (round % 2 == 0) ? "ECC_CORRECTED" : "LOOKUPS of sub-bank 0";
+
+      // Count a tag check and a corrected word
+      line = status_line(round);
+      r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, line, 3'd0, 2'd2, 1'b0, 20'h7400 + round, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      wait_quiet(0, "status line");
+      u_array.flip_bit(2'd0, local_of_set(line[10:0]), 3'd0, 72 * (round % 8) + 5);
+      r = make_expect(OP_READ, line, 0, 0, 0, 20'h7400 + round, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      wait_quiet(0, "status read");
+      figure = (round % 2 == 0) ? 1 : u_sb.tag_checks[0];
+      settle_counters();
+      expect_counter(hop, addr, figure, $sformatf("round %0d: %s before the reset", round, name));
+
+      // Read back to back and drop rst_n in the middle of the reads
+      for (int i = 0; i < STATUS_READS; i++)
+        ids.push_back(u_ring.post(2'd1, 3'(hop), addr, 16'h0, 16'h0, 0, '0));
+      repeat (12) @(posedge ring_clk);
+      repeat ((3 * round) % 10) @(posedge core_clk);
+      pulse_core_reset((round % 6 == 5) ? 60 : 8 + round % 8, 0);
+
+      // Sort the answers into those before, during and after the refusals
+      refused = 0;
+      early = 0;
+      late = 0;
+      fresh = 0;
+      seen_refusal = 0;
+      while (ids.size() > 0) begin
+        u_ring.wait_result(ids.pop_front(), frame);
+        if (frame[0]) begin
+          refused++;
+          seen_refusal = 1;
+        end else if (!seen_refusal) begin
+          early++;
+          if (frame[17:2] != 16'(figure))
+            fail($sformatf("cycle %0d: round %0d: %s read %0d before the refusals, expected %0d from before the reset",
+                           cycle, round, name, frame[17:2], figure));
+        end else begin
+          late++;
+
+          // Allow the copy from before the reset while it is at most 16 ring cycles old
+          age = (u_ring.left_time - real'(RING_LATENCY - hop) * 10.0 - reset_time) / 10.0;
+          if (frame[17:2] == 16'd0)
+            fresh++;
+          else if (frame[17:2] != 16'(figure) || fresh > 0 || age > 16.0)
+            fail($sformatf("cycle %0d: round %0d: %s read %0d after the refusals, %0.1f ring cycles after the reset, expected 0 counted since the reset",
+                           cycle, round, name, frame[17:2], age));
+        end
+      end
+      if (refused == 0 || fresh == 0)
+        fail($sformatf("cycle %0d: round %0d: %0d of %0d reads refused and %0d answered 0 after them", cycle, round,
+                       refused, STATUS_READS, fresh));
+      $display("round %0d: %s reads, %0d before the refusals, %0d refused, %0d after (cycle %0d)", round, name, early,
+               refused, late, cycle);
+
+      // Let the ring take frames again
+      wait_ready();
+      repeat (400) @(posedge core_clk);
+      set_core_state(0);
+    end
+    check_request_counters("counters across a core reset");
+    u_sb.check_quiet("counters across a core reset");
   endtask
 
   // Credits held back by the far ends

@@ -34,6 +34,8 @@ module ring_agent
   frame_t      to_send[$];
   frame_t      in_flight[$];
   logic [46:0] results [int];
+  realtime     left_at [int];
+  realtime     left_time;
   int          next_id;
   longint      ring_edge;
   longint      release_edge;
@@ -94,11 +96,14 @@ module ring_agent
       if (guard > 200) begin
         fail($sformatf("ring frame %0d never came back", id));
         frame = '0;
+        left_time = $realtime;
         return;
       end
     end
     frame = results[id];
     results.delete(id);
+    left_time = left_at[id];
+    left_at.delete(id);
   endtask
 
   task automatic read(input int hop, input logic [7:0] addr, output logic [15:0] value, output bit error);
@@ -284,6 +289,7 @@ module ring_agent
           item = in_flight.pop_front();
           check_frame(item, ring_out_data);
           results[item.id] = ring_out_data;
+          left_at[item.id] = $realtime;
         end
       end
 
