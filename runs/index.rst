@@ -397,6 +397,39 @@ from route-3 on from the second, where hold is after repair.
      - 14,893 (die)
      -
      - `fourth pass <fourth_pass.rst>`_
+   * - ts-p5 (sign-ts-5)
+     - ``tag_subbank``
+     - GDS after the ECO, full sign-off run
+     - +11.1
+     - 0
+     - +8.1
+     -
+     - pass
+     - 18,943 (die)
+     - 24,415
+     - `fifth pass <fifth_pass.rst>`_
+   * - dp-p5 (sign-dp-5)
+     - ``data_path``
+     - GDS after the ECO, full sign-off run
+     - -6.0
+     - -6.8
+     - +7.8
+     -
+     - pass
+     - 14,893 (die)
+     -
+     - `fifth pass <fifth_pass.rst>`_
+   * - llc_top_e (sign-top-5a)
+     - ``llc_top``
+     - GDS, no ECO, sign-off run with --only
+     - -99.3
+     - -775.2
+     - -85.4 (FF)
+     - 0
+     - not run
+     - 158,608 (die)
+     -
+     - `fifth pass <fifth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -16,52 +16,49 @@ data pins, the top's logic in the band between them. The routed data path
 (run dp-exp-2) and the routed sub-bank of the first pass (run eco-1) are in
 [doc/images](doc/images/data_path_route_dp2.png).*
 
-The design is not signed off. In the third pass (record in
-[runs/third_pass.rst](runs/third_pass.rst)) the top reached GDS for the first
-time (top-route-3, on the second-pass partitions) and had its first sign-off
-run (sign-top-3): LVS, grid, routing, power, equivalence, the RTL comparison
-and gate simulation pass; setup misses by 87 ps and hold by 78 ps at FF, the
-static IR drop is 5.8% (VDD) and 6.7% (VSS) against 2.2%, and core-clock skew
-across both levels is 256 ps at SS in flat timing, from the top's own tree. The
-top's pin order, channels, SLVT share, floorplan and scan shift (27,500 flops)
-pass. State arrays in the RTL are now packed (`a13e0ec`), so that the RTL
-comparison pairs registers by name; the sub-bank rebuilt from it (ts-p3) passes
-23 sign-off checks with --only, timing and DRC among them. The build machine
-was then replaced, which lost every build result. In the fourth pass (record in
-[runs/fourth_pass.rst](runs/fourth_pass.rst)) a CI trial found that the
-four-state check no longer compiled the packed RTL in Icarus, which `65dd22c`
-fixes, so the sub-bank must be built again. The data path routed clean
-(dp-p4) and, before its ECO, misses setup by 8.5 ps on five input paths and
-slew on 18 pins, with hold, DRC, LVS and clock checks passing (sign-dp-p4, a
-run with --only). The top has not been rebuilt. Figures name their runs (records in
-[runs/](runs/index.rst)). RTL freeze has not been declared.
+The design is not signed off. In the fifth pass (record in
+[runs/fifth_pass.rst](runs/fifth_pass.rst)) both partitions were rebuilt from
+the current RTL and had full sign-off runs. The sub-bank (sign-ts-5) passes
+timing, DRC, LVS, IR drop, equivalence, the RTL comparison and its mutant check;
+its bench, coverage and gate simulation failed on one test because the
+testbench was edited while the run read it. The data path (sign-dp-5) passes
+23 checks and misses setup by 6.0 ps on two paths and the slew limit on 31
+pins after its ECO. The top was routed with no violation (llc_top_e, 102
+minutes of detailed routing) after a clock balance, a strap across its north
+rows and hands-off feedthrough nets, and a sign-off run with --only
+(sign-top-5a) reads setup -99.3 ps on its reset fan-out, hold -85.4 ps at FF on
+the data path's south inputs, and port-register skew that now passes at SS.
+The third pass's top (sign-top-3) read 5.8% (VDD) and 6.7% (VSS) of static drop
+against 2.2%, and 256 ps of core-clock skew across the levels. Figures name
+their runs (records in [runs/](runs/index.rst)). RTL freeze has not been
+declared.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +16.5 ps; `data_path` -11.7 ps (2 input paths) and -30.0 ps at 8 output ports; `llc_top` not signed off (flow: +51 ps after its tree, -154 ps at global route) | sign-4, sign-dp-1, top-cts-3 |
-| hold, every corner | met | `tag_subbank` +4.5 ps; `data_path` +3.1 ps | sign-4, sign-dp-1 |
-| slew, capacitance | Liberty and SDC limits | `tag_subbank` met; `data_path` 147 pins over 320 ps at SS (worst 383 ps), 4 clock pins over 60 ps at TT | sign-4, sign-dp-1 |
-| lookups per cycle | at least 1.0 | 1.000 | sign-4 bench |
-| data-in lines per cycle | at least 0.5 | 0.500 | sign-4 bench |
-| data-out lines per cycle | at least 0.5 | 0.500 | sign-4 bench |
-| refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-4 bench |
-| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); flat timing of the four placements not run | sign-4 bench |
-| coverage | 90% of lines and branches | 99.32% lines, 99.15% branches | sign-4 |
-| mutants caught | 26 of 30, 14 of 20 in control | `tag_subbank` 25 of 30 (miss), control passed; two bench cases added since, not re-run | sign-4 |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` -6.0 ps (2 paths); `llc_top` -99.3 ps (35 endpoints, reset fan-out, no ECO) | sign-ts-5, sign-dp-5, sign-top-5a |
+| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +7.8 ps; `llc_top` -85.4 ps at FF (data path south inputs) | sign-ts-5, sign-dp-5, sign-top-5a |
+| slew, capacitance | Liberty and SDC limits | `tag_subbank` met; `data_path` 31 pins over 320 ps at SS (worst 476 ps), 1 pin over 23.04 fF; `llc_top` 112 pins at SS (worst 416 ps) | sign-ts-5, sign-dp-5, sign-top-5a |
+| lookups per cycle | at least 1.0 | 1.000 | sign-ts-5 bench |
+| data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-5 bench |
+| data-out lines per cycle | at least 0.5 | 0.500 | sign-ts-5 bench |
+| refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-ts-5 bench |
+| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); flat timing of the four placements not run | sign-ts-5 bench |
+| coverage | 90% of lines and branches | `data_path` pass; `tag_subbank` failed on the edited testbench | sign-dp-5, sign-ts-5 |
+| mutants caught | 26 of 30, 14 of 20 in control | `tag_subbank` 28 of 30, 18 of 20 control; `data_path` 26 of 30, 17 of 20 control (with --only) | sign-ts-5, dp_mut_tb |
 | cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,665 / 49,545 routed / 15,709 after the tree | sign-4, dp-exp-2, top-cts-3 |
-| SLVT share | at most 32% | 19.7% / 23.9% / 8.1% | sign-4, dp-exp-2, top-cts-3 |
+| SLVT share | at most 32% | 22.4% / 22.5% / 8.1% | check_slvt on ts-p5, dp-p5; top-cts-3 |
 | partition utilization | 53% at the start | 53% outline (52.99% data path) | floorplan check |
 | plain channels | at most 12 um | 10.962 um | top-fp-2 |
 | outline | 2:1 | 563.22 x 281.61 um (not frozen) | top-fp-2 |
 | south pin order | equal to the list | equal, 1,916 pins | top-cts-3 |
 | layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
-| scan chains | every flop on a chain, shift passes | `tag_subbank` 5 of 5 chains (3,622 flops), `data_path` 5 of 5 (9,095 flops), on the routed netlists | route-3, dp-exp-2 |
-| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.49% VDD, `data_path` 0.43% VDD; top not run | sign-4, sign-dp-1 |
-| core clock skew across levels | at most 100 ps | not measured (no routed top) | |
+| scan chains | every flop on a chain, shift passes | `tag_subbank` and `data_path` shift passes on the routed netlists of ts-p5 and dp-p5 | check_scan_shift |
+| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | partitions pass; top 5.8% VDD, 6.7% VSS (sign-top-3), grid reworked since, not measured | sign-ts-5, sign-dp-5, sign-top-3 |
+| core clock skew across levels | at most 100 ps | 255.7 ps (flat-top-3); port registers of the new top pass at SS | flat-top-3, sign-top-5a |
 | flat timing with parasitics | SS and FF | not run (no routed top) | |
-| DRC, LVS | no class beyond a stock block's | `tag_subbank` and `data_path` pass | sign-4, sign-dp-1 |
+| DRC, LVS | no class beyond a stock block's | `tag_subbank` and `data_path` pass; top not run | sign-ts-5, sign-dp-5 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
@@ -71,22 +68,18 @@ path is about twice its estimate (see [the first synthesis](runs/first_synthesis
 Open items are listed in `signoff/pending`, in the design review table
 (`doc/design_review.rst`) and in the run records.
 
-- The top was in detailed routing at the end of the second pass; it needs its
-  GDS, a timing ECO against the partitions' routed views (its flow read
-  -154 ps of setup at global route), a sign-off run, flat timing at SS and FF
-  with the skew across levels, and its IR drop.
-- The data path misses setup at two input and eight output paths, and 147
-  pins are over the slew limit after extraction; the ECO stage now repairs
-  slew as well and has not been run on it. Its layout of this pass was placed
-  before the line-buffer channels were widened (commit `1502335`), so the next
-  build places its macros 0.48 um per pair differently.
-- The sub-bank's RTL comparison does not pair the registers of
-  multi-dimensional arrays, because synthesis does not keep register names;
-  its mutant check caught 25 of 30 before two bench cases were added.
-- The sub-bank's timing ECO stopped on a pin without an access point; the
-  stage now routes such a net again, which has not been exercised.
+- The top needs a timing ECO (its reset fan-out misses setup by 99 ps), the
+  data path's input budgets on its south pins (hold misses of up to 85 ps at
+  FF there), DRC, a full sign-off run, flat timing with the skew across the
+  levels, and its IR drop measured on the reworked grid.
+- The data path misses setup by 6 ps on two paths and slew on 31 pins after
+  its ECO.
+- The sub-bank's bench, coverage and gate simulation must run again in a full
+  run on the landed testbench.
+- A long core reset leaves a counter copy older than the interface's 16 ring
+  cycles (a bench probe, see `signoff/pending`).
 - The port budgets, RTL freeze and a clean `make signoff` follow once the
-  top is routed.
+  top is closed.
 
 ## Tools
 
