@@ -14,6 +14,11 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Mark the level's own nets that repair must leave alone
+if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # Record every cell's master and place before the repair
 set block [ord::get_db_block]
 set before [dict create]

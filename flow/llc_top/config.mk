@@ -68,6 +68,9 @@ export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 # minutes. The timing ECO repairs the routed database against the partitions' final views.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO
+export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/feedthrough.tcl
+
 # Finishing
 # Stream each partition's own routed layout into the top's GDS, with the SRAM cells empty
 export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_ROOT)/build/$(block)/results/asap7/$(block)/base/6_final.gds)

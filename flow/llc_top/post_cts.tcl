@@ -4,6 +4,7 @@
 set_propagated_clock [all_clocks]
 source $::env(LEVEL_DIR)/clock_balance.tcl
 
+source $::env(LEVEL_DIR)/feedthrough.tcl
 source $::env(COMMON_DIR)/post_cts.tcl
 
 # Repair slew and load on the reordered scan links
