@@ -208,8 +208,21 @@ misses fell from 137 to 112 pins. The hold misses sit where the top's repair
 was told to leave them, on the data path's south inputs; they need the data
 path's own input budgets. The reset synchronizer and static flit entries under
 ``[[crossing]]`` passed, and the reserved bits under ``[[allow]]`` too, so the
-top's structure row left the pending list. Power and IR drop were started in a
-run of their own (sign-top-5b).
+top's structure row left the pending list. Power and IR drop ran on their own (sign-top-5b):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 6.2854 % (at most 2.2), 44 mV at clkbuf_leaf_0_core_clk (317.844, 278.37)
+           fail drop/VSS: 13.85 % (at most 2.2), 96.9 mV at delaybuf_40_core_clk (223.668, 103.68)
+
+The new M6 pair did not cure the drop. Both worst cells sit on the row next to
+a sub-bank's halo (y 278.37 um above the sub-banks, y 103.68 um below them),
+and the M5 stubs in those strips start 0.25 and 0.52 um inside the strip
+(floorplan database), so the rail on the strip's edge is still fed only along
+its length. The slice draws 185.7 mW in this run, each sub-bank counted at
+32.7 mW and the data path at 48.7 mW.
 
 Not run
 -------
