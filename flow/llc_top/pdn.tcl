@@ -38,6 +38,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the partitions' M5 strap pins to the M6 straps above them
+# The grid's halo keeps the top's M5 straps that far from each partition. At the rows' own
+# keep-out (MACRO_HALO) the straps stopped 0.25 um short of the first row's outer rail, so
+# the rails at y 278.37 and 103.68 um had 12 and 11 vias along 563 um against 52 on the
+# rails beside them (sign-top-5b: 6.29% drop on VDD and 13.85% on VSS there). At half the
+# keep-out the straps run past that rail and over the empty band beside the partition.
+set partition_halo [expr {$::env(MACRO_HALO) / 2.0}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tag_subbank data_path} \
-  -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
