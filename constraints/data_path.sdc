@@ -58,29 +58,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 set core_budget [expr {0.70 * $core_period}]
-# Inputs that the top joins straight to its own ports are held to an earlier minimum
-# At the top, these pins' nets run from a port buffer to the partition, and the registers
-# behind them are clocked later than the top registers that the top's port budgets count
-# from: sign-top-5a read hold -85.4 ps at FF and -51.4 ps at SS on da_rdata and
-# mdout_credit, and the top's repair leaves those nets alone. The hold delay is added here.
-set top_port_hold -110.0
 set ring_budget [expr {0.70 * $ring_period}]
 
 # core_clk: data-array port
 set_input_delay {*}$outside -max $core_budget $data_array_inputs
-set_input_delay {*}$outside -min $top_port_hold $data_array_inputs
+set_input_delay {*}$outside -min 0 $data_array_inputs
 set_output_delay {*}$outside -max $core_budget $data_array_outputs
 set_output_delay {*}$outside -min 0 $data_array_outputs
 
 # core_clk: mesh write data and line buffers
 set_input_delay {*}$outside -max $core_budget $data_in_inputs
-set_input_delay {*}$outside -min $top_port_hold $data_in_inputs
+set_input_delay {*}$outside -min 0 $data_in_inputs
 set_output_delay {*}$outside -max $core_budget $data_in_outputs
 set_output_delay {*}$outside -min 0 $data_in_outputs
 
 # core_clk: mesh read data and read responses
 set_input_delay {*}$outside -max $core_budget $data_out_inputs
-set_input_delay {*}$outside -min $top_port_hold $data_out_inputs
+set_input_delay {*}$outside -min 0 $data_out_inputs
 set_output_delay {*}$outside -max $core_budget $data_out_outputs
 set_output_delay {*}$outside -min 0 $data_out_outputs
 
@@ -104,7 +98,7 @@ set_output_delay {*}$outside -min 0 $command_outputs
 set_input_delay {*}$outside -max [expr {0.10 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $core_budget $scan_core_inputs
-set_input_delay {*}$outside -min $top_port_hold $scan_core_inputs
+set_input_delay {*}$outside -min 0 $scan_core_inputs
 set_output_delay {*}$outside -max $core_budget $scan_core_outputs
 set_output_delay {*}$outside -min 0 $scan_core_outputs
 

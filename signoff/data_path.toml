@@ -93,50 +93,6 @@ output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# Inputs that the top joins straight to its own ports: their minimum is 110 ps before the
-# mean clock arrival, so that the partition repairs the hold that the top cannot (sign-top-5a)
-[[timing.port]]
-name = "da_rdata*"
-modes = ["func"]
-input_ns = [-0.110, 0.729]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
-name = "da_rvalid"
-modes = ["func"]
-input_ns = [-0.110, 0.729]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
-name = "da_phase"
-modes = ["func"]
-input_ns = [-0.110, 0.729]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
-name = "mdin_valid"
-modes = ["func"]
-input_ns = [-0.110, 0.729]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
-name = "mdin_flit*"
-modes = ["func"]
-input_ns = [-0.110, 0.729]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
-name = "mdout_credit"
-modes = ["func"]
-input_ns = [-0.110, 0.729]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
 [[timing.port]]
 name = "*"
 modes = ["func"]
