@@ -27,7 +27,7 @@ export TOP_SDC_FILE = $(SDC_FILE)
 
 # Partitions, from their abstracts
 PARTITIONS = tag_subbank data_path
-ABSTRACT_ROOT ?= $(PROJECT_ROOT)/build/abstracts
+export ABSTRACT_ROOT ?= $(PROJECT_ROOT)/build/abstracts
 export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(ABSTRACT_ROOT)/$(block)/$(block).lef)
 export ADDITIONAL_LIBS = $(foreach block,$(PARTITIONS),$(ABSTRACT_ROOT)/$(block)/$(block)_slow.lib)
 FAST_PARTITION_LIBS = $(foreach block,$(PARTITIONS),$(ABSTRACT_ROOT)/$(block)/$(block)_fast.lib)
@@ -70,6 +70,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ECO
 export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/feedthrough.tcl
+export ECO_EDIT_TCL = $(LEVEL_DIR)/clock_sinks.tcl
 
 # Finishing
 # Stream each partition's own routed layout into the top's GDS, with the SRAM cells empty
