@@ -74,10 +74,11 @@ scheme = "synchroniser"
 from = ["u_ring_node.cfg_request", "u_ring_node.cfg_ack", "u_ring_node.cfg_taken", "u_ring_node.stat_request", "u_ring_node.stat_ack"]
 reason = "four-phase handshake flags of the configuration and statistics transfers, each into a two-stage synchronizer"
 
+# The top leaves the ring node's cfg_written unread, so synthesis removes it and held_written
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.held_cfg", "u_ring_node.held_written"]
-to = ["u_ring_node.cfg", "u_ring_node.cfg_written"]
+from = ["u_ring_node.held_cfg"]
+to = ["u_ring_node.cfg"]
 reason = "the ring side holds the configuration word while cfg_request is high, and the core loads it only on the synchronized request (cfg_take)"
 
 [[crossing]]
