@@ -70,7 +70,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ECO
 export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/feedthrough.tcl
-export ECO_EDIT_TCL = $(LEVEL_DIR)/clock_sinks.tcl
+export ECO_EDIT_TCL = $(LEVEL_DIR)/eco_edits.tcl
+# Lead of each partition's registers on the top's own registers, in ps at the slow corner.
+# Its wires make the top's path to a partition pin slow less from SS to FF than the trees,
+# so a partition balanced at SS is late at FF: on sign-top-5a the data path sat 58 ps after
+# the top's registers at SS and missed hold by 85.4 ps at FF on its inputs from top ports,
+# while its outputs to top ports had 155 ps of hold slack at FF.
+export PARTITION_CLOCK_LEAD = tag_subbank 40 data_path 100
 
 # Finishing
 # Stream each partition's own routed layout into the top's GDS, with the SRAM cells empty
