@@ -67,11 +67,6 @@ export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 # the cells by 12% of their wire length, and its incremental route had not ended after 24
 # minutes. The timing ECO repairs the routed database against the partitions' final views.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Route the clock nets on M6 and M7, where their estimates lie. From M4 up, the router took
-# the tree's trunk net9718 on M4 and M5 and round the data path's south edge: its leaf
-# buffers' inputs read 375 ps of slew against 12.5 ps at its driver (sign-top-5a), and the
-# wires made the data path's clock slow less from SS to FF than the top's trees.
-export MIN_CLK_ROUTING_LAYER = M6
 
 # ECO
 export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/feedthrough.tcl
