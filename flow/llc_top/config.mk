@@ -9,9 +9,9 @@ export LEVEL_DIR := $(PROJECT_ROOT)/flow/llc_top
 include $(COMMON_DIR)/levels.mk
 
 # Runs
-# Eight threads: detailed routing of the first pass took 82 minutes for its first
-# iteration on four
-export NUM_CORES = 8
+# Twelve threads: detailed routing of the first pass took 82 minutes for its first
+# iteration on four, and the fifth pass's routing 102 minutes in all on eight
+export NUM_CORES = 12
 
 # Sources
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
