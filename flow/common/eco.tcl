@@ -59,10 +59,18 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     source $::env(FASTROUTE_TCL)
   }
   remove_fillers
-  global_route -start_incremental
-  # The level's own edits, which are routed with the repair's; they read ::eco_round
+  # The level's own edits, which are routed with the repair's; they read ::eco_round, and
+  # ::eco_step tells whether the global router follows the changes yet. An edit that merges
+  # routed nets goes first, since the router cannot take up a wire that misses a pin
+  # (GRT-0703 after remove_buffers on the top).
+  set ::eco_round $round
   if { [env_var_exists_and_non_empty ECO_EDIT_TCL] } {
-    set ::eco_round $round
+    set ::eco_step before_global_route
+    source $::env(ECO_EDIT_TCL)
+  }
+  global_route -start_incremental
+  if { [env_var_exists_and_non_empty ECO_EDIT_TCL] } {
+    set ::eco_step global_route
     source $::env(ECO_EDIT_TCL)
   }
   # Repair slew and load against the extracted wires, which left 147 of the data path's pins

@@ -1,10 +1,21 @@
 # The top's own edits in the timing ECO, routed with the repair's
 
-if { $::eco_round == 1 } {
-  # Align the partitions' clocks first, while every net still has its extracted wires
+if { $::eco_round == 1 && $::eco_step eq "before_global_route" } {
+  # Align the partitions' clocks while every net still has its extracted wires, and before
+  # the global router follows the changes: the wire of a merged net misses a pin
   source $::env(LEVEL_DIR)/partition_clock.tcl
+} elseif { $::eco_round == 1 } {
+  # Let the router take up the nets that the alignment left without wires
+  if { [info exists ::eco_touch_iterms] } {
+    foreach iterm $::eco_touch_iterms {
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    unset ::eco_touch_iterms
+  }
   source $::env(LEVEL_DIR)/clock_sinks.tcl
-} else {
+} elseif { $::eco_step eq "global_route" } {
   # Slow the port buffers of partition inputs that still miss hold, against the wires of the
   # round before, which hold the new clock alignment
   source $::env(LEVEL_DIR)/port_delay.tcl

@@ -91,8 +91,14 @@ dict for {key group} $groups {
         incr removed
       }
       unset to_remove
-      # The net that now reaches the pin keeps the wire of the first removed buffer's input
-      lappend ::eco_extra_nets [[$iterm getNet] getName]
+      # The net that now reaches the pin keeps a wire that misses the new driver: unroute it,
+      # and have the router take it up once it follows the changes
+      set net [$iterm getNet]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend ::eco_extra_nets [$net getName]
+      lappend ::eco_touch_iterms $iterm
     }
     utl::info FLW 978 [format "Partition clocks: %s at %.1f ps, %.1f ps after its target %.1f ps, %.1f ps of balance buffers taken out." \
       [$inst getName] $centre $late $target $taken]
