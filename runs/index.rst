@@ -430,6 +430,61 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      -
      - `fifth pass <fifth_pass.rst>`_
+   * - dp-p6a
+     - ``data_path``
+     - tree, with a 110 ps input hold budget (stopped)
+     -
+     -
+     - -118.0 (flow, after 3,871 hold buffers)
+     -
+     -
+     -
+     -
+     - `sixth pass <sixth_pass.rst>`_
+   * - ts-p6 (sign-ts-6)
+     - ``tag_subbank``
+     - GDS after the ECO, full sign-off run: SIGNOFF PASS
+     - +11.1
+     - 0
+     - +8.1
+     -
+     - pass
+     - 18,943 (die)
+     - 24,415
+     - `sixth pass <sixth_pass.rst>`_
+   * - dp-p6 (sign-dp-6)
+     - ``data_path``
+     - GDS after a two-round ECO, full sign-off run
+     - +11.2
+     - 0
+     - +9.3
+     -
+     - pass
+     - 14,893 (die)
+     - 48,297
+     - `sixth pass <sixth_pass.rst>`_
+   * - top-p6 (sign-top-6a)
+     - ``llc_top``
+     - GDS before its ECO, sign-off run with --only
+     - -203.1
+     - -6,122
+     - -182.5 (FF)
+     - 0
+     - not run
+     - 158,608 (die)
+     - 16,219
+     - `sixth pass <sixth_pass.rst>`_
+   * - flat-top-6
+     - slice, flat
+     - flat timing of top-p6 with every instance's SPEF
+     - -305.0
+     - -16,721
+     - -182.5 (FF)
+     -
+     -
+     -
+     - 162,216
+     - `sixth pass <sixth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -4,19 +4,19 @@ data_path,bench_data_out_lines_per_cycle,0.5
 data_path,bench_lookup_latency_cycles,6
 data_path,bench_lookups_per_cycle,1
 data_path,bench_refreshes_per_cycle,1
-data_path,cell_area_um2,7152.53
+data_path,cell_area_um2,7151.97
 data_path,core_area_um2,14338.3
 data_path,die_area_um2,14892.6
 data_path,excepted_endpoints,280
 data_path,exceptions,12
-data_path,hold_slack_ns,0.007834
+data_path,hold_slack_ns,0.009255
 data_path,max_delays_ns,1.0416
 data_path,period_ns,1.0416
-data_path,power_mw,48.6729
-data_path,setup_slack_ns,-0.006039
+data_path,power_mw,48.6692
+data_path,setup_slack_ns,0.011221
 data_path,synth_cells,41202
 data_path,timed_endpoints,39684
-data_path,wire_length_um,372008
+data_path,wire_length_um,371606
 tag_subbank,bench_data_in_lines_per_cycle,0.5
 tag_subbank,bench_data_out_lines_per_cycle,0.5
 tag_subbank,bench_lookup_latency_cycles,6

@@ -8,58 +8,61 @@ It is built in ASAP7 for 960 MHz at SS (0.63 V, 100 C) as a top level
 `llc_top` with two hardened partitions: `tag_subbank`, placed four times, and
 `data_path`.
 
-![llc_top after its clock tree, run top-cts-3](doc/images/llc_top_cts_top3.png)
+![llc_top routed, run top-p6](doc/images/llc_top_route_topp6.png)
 
-*`llc_top` after its clock tree (run top-cts-3), die 563.22 x 281.61 um: four
-sub-banks along the north edge, the data path along the south edge behind its
-data pins, the top's logic in the band between them. The routed data path
-(run dp-exp-2) and the routed sub-bank of the first pass (run eco-1) are in
-[doc/images](doc/images/data_path_route_dp2.png).*
+*`llc_top` routed (run top-p6, before its ECO; the flow's final report), die
+563.22 x 281.61 um: four sub-banks along the north edge, the data path in the
+south-centre behind its data pins, the top's logic in the band between them
+and east of the data path. Its clock tree is in
+[doc/images](doc/images/llc_top_clocks_topp6.png); the routed data path (run
+dp-exp-2) and sub-bank (run eco-1) of earlier passes are there too.*
 
-The design is not signed off. In the fifth pass (record in
-[runs/fifth_pass.rst](runs/fifth_pass.rst)) both partitions were rebuilt from
-the current RTL and had full sign-off runs. The sub-bank (sign-ts-5) passes
-timing, DRC, LVS, IR drop, equivalence, the RTL comparison and its mutant check;
-its bench, coverage and gate simulation failed on one test because the
-testbench was edited while the run read it, and pass on the landed testbench
-(ts_func5, with --only). The data path (sign-dp-5) passes
-23 checks and misses setup by 6.0 ps on two paths and the slew limit on 31
-pins after its ECO. The top was routed with no violation (llc_top_e, 102
-minutes of detailed routing) after a clock balance, a strap across its north
-rows and hands-off feedthrough nets, and a sign-off run with --only
-(sign-top-5a) reads setup -99.3 ps on its reset fan-out, hold -85.4 ps at FF on
-the data path's south inputs, and port-register skew that now passes at SS.
-The third pass's top (sign-top-3) read 5.8% (VDD) and 6.7% (VSS) of static drop
-against 2.2%, and 256 ps of core-clock skew across the levels. Figures name
-their runs (records in [runs/](runs/index.rst)). RTL freeze has not been
-declared.
+The design is not signed off. In the sixth pass (record in
+[runs/sixth_pass.rst](runs/sixth_pass.rst)) the sub-bank's full sign-off run
+(sign-ts-6) ends in **SIGNOFF PASS**. The data path, built again and repaired
+by a two-round ECO, passes setup (+11.2 ps), hold (+9.3 ps), IR drop,
+coverage and its mutant check in its full run (sign-dp-6); it is open on two
+pins over the slew limit (333.4 and 327.2 ps against 320), and its FAIL
+verdict comes from two pending rows that no longer had a miss under them,
+removed with the record. The top was routed with no violation (top-p6, 88
+minutes of detailed routing on twelve threads) with a grid that now reaches
+the rows beside the sub-banks: its static drop fell from 6.29% and 13.85% to
+2.94% (VDD) and 2.70% (VSS) against 2.2% (sign-top-6b, --only). Before any
+ECO the top misses setup by 203.1 ps and hold by 182.5 ps, and its port
+registers spread 155.6 ps (sign-top-6a, --only): a clock star that the tree
+estimated on M6 and M7 was routed on M4 and M5, with 650 ps of slew at its
+far ends. Flat timing of the whole slice (flat-top-6) reads 248.9 ps of
+core-clock skew across the levels. The top's ECO stopped on a pin without an
+access point after an hour of routing, and its second attempt was stopped
+before the landing. Figures name their runs (records in
+[runs/](runs/index.rst)). RTL freeze has not been declared.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` -6.0 ps (2 paths); `llc_top` -99.3 ps (35 endpoints, reset fan-out, no ECO) | sign-ts-5, sign-dp-5, sign-top-5a |
-| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +7.8 ps; `llc_top` -85.4 ps at FF (data path south inputs) | sign-ts-5, sign-dp-5, sign-top-5a |
-| slew, capacitance | Liberty and SDC limits | `tag_subbank` met; `data_path` 31 pins over 320 ps at SS (worst 476 ps), 1 pin over 23.04 fF; `llc_top` 112 pins at SS (worst 416 ps) | sign-ts-5, sign-dp-5, sign-top-5a |
-| lookups per cycle | at least 1.0 | 1.000 | sign-ts-5 bench |
-| data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-5 bench |
-| data-out lines per cycle | at least 0.5 | 0.500 | sign-ts-5 bench |
-| refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-ts-5 bench |
-| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); flat timing of the four placements not run | sign-ts-5 bench |
-| coverage | 90% of lines and branches | `data_path` pass; `tag_subbank` failed on the edited testbench | sign-dp-5, sign-ts-5 |
-| mutants caught | 26 of 30, 14 of 20 in control | `tag_subbank` 28 of 30, 18 of 20 control; `data_path` 26 of 30, 17 of 20 control (with --only) | sign-ts-5, dp_mut_tb |
-| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,665 / 49,545 routed / 15,709 after the tree | sign-4, dp-exp-2, top-cts-3 |
-| SLVT share | at most 32% | 22.4% / 22.5% / 8.1% | check_slvt on ts-p5, dp-p5; top-cts-3 |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` +11.2 ps; `llc_top` -203.1 ps (115 endpoints, before its ECO) | sign-ts-6, sign-dp-6, sign-top-6a |
+| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +9.3 ps; `llc_top` -182.5 ps at FF (before its ECO) | sign-ts-6, sign-dp-6, sign-top-6a |
+| slew, capacitance | Liberty and SDC limits | `tag_subbank` met; `data_path` 2 pins over 320 ps at SS (worst 333.4 ps), load met; `llc_top` 371 pins at SS (worst 655.5 ps, a clock star) | sign-ts-6, sign-dp-6, sign-top-6a |
+| lookups per cycle | at least 1.0 | 1.000 | sign-ts-6 bench |
+| data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-6 bench |
+| data-out lines per cycle | at least 0.5 | 0.500 | sign-ts-6 bench |
+| refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-ts-6 bench |
+| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); in flat timing u_subbank0 misses its lookup setup at SS (-120.1 ps) and u_subbank1 and u_subbank2 their lookup response hold at FF | sign-ts-6 bench, flat-top-6 |
+| coverage | 90% of lines and branches | `tag_subbank` and `data_path` pass (data path 100% of lines and branches) | sign-ts-6, sign-dp-6 |
+| mutants caught | 26 of 30, 14 of 20 in control | `tag_subbank` 28 of 30, 18 of 20 control; `data_path` 26 of 30, 17 of 20 control | sign-ts-6, sign-dp-6 |
+| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,415 / 48,297 / 16,219 routed (the top before its ECO) | ts-p6, dp-p6, top-p6 |
+| SLVT share | at most 32% | 22.4% / 22.5% / 12.0% | the flow's cell reports of ts-p6, dp-p6, top-p6 |
 | partition utilization | 53% at the start | 53% outline (52.99% data path) | floorplan check |
 | plain channels | at most 12 um | 10.962 um | top-fp-2 |
 | outline | 2:1 | 563.22 x 281.61 um (not frozen) | top-fp-2 |
 | south pin order | equal to the list | equal, 1,916 pins | top-cts-3 |
 | layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
 | scan chains | every flop on a chain, shift passes | `tag_subbank` and `data_path` shift passes on the routed netlists of ts-p5 and dp-p5 | check_scan_shift |
-| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | partitions pass; top 6.29% VDD, 13.85% VSS, on the rows beside the sub-banks' halos | sign-ts-5, sign-dp-5, sign-top-5b |
-| core clock skew across levels | at most 100 ps | 255.7 ps (flat-top-3); port registers of the new top pass at SS | flat-top-3, sign-top-5a |
-| flat timing with parasitics | SS and FF | not run (no routed top) | |
-| DRC, LVS | no class beyond a stock block's | `tag_subbank` and `data_path` pass; top not run | sign-ts-5, sign-dp-5 |
+| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.57% / 0.38%, `data_path` 0.47% / 0.50%; top 2.94% VDD, 2.70% VSS, inside `u_subbank1` | sign-ts-6, sign-dp-6, sign-top-6b |
+| core clock skew across levels | at most 100 ps | 248.9 ps at SS, 211.0 ps at FF; the top's port registers spread 155.6 ps | flat-top-6, sign-top-6a |
+| flat timing with parasitics | SS and FF | setup -305.0 ps at SS, hold -182.5 ps at FF (routed top before its ECO) | flat-top-6 |
+| DRC, LVS | no class beyond a stock block's | `tag_subbank` and `data_path` pass; top not run | sign-ts-6, sign-dp-6 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
@@ -69,14 +72,18 @@ path is about twice its estimate (see [the first synthesis](runs/first_synthesis
 Open items are listed in `signoff/pending`, in the design review table
 (`doc/design_review.rst`) and in the run records.
 
-- The top needs a timing ECO (its reset fan-out misses setup by 99 ps), the
-  data path's input budgets on its south pins (hold misses of up to 85 ps at
-  FF there), DRC, a full sign-off run and flat timing with the skew across the
-  levels.
-- The data path misses setup by 6 ps on two paths and slew on 31 pins after
-  its ECO.
-- The top's static drop (6.29% VDD, 13.85% VSS) sits on the rows beside the
-  sub-banks' halos, whose edge rails no M5 stub reaches.
+- The top's core-clock tree: a star that the tree and the balance estimated
+  on M6 and M7 was routed on M4 and M5 (650 ps of slew at its far ends), so
+  its registers spread 155.6 ps, hold misses by 182.5 ps and the skew across
+  the levels is 248.9 ps. Routing clocks on M6 and M7 only overflowed where
+  the balance buffers stand in chains. The next top needs clock estimates on
+  the layers the router uses, or the balance buffers spread so that clocks
+  can keep to M6 and M7.
+- The top's ECO (partition clock alignment, then repair in two rounds) has
+  not finished a run; no top DRC, LVS or full sign-off run has been made.
+- The top's static drop (2.94% VDD, 2.70% VSS) now sits inside a sub-bank,
+  on its straps under the top's M6 pairs.
+- The data path is open on two slew pins after its ECO.
 - A long core reset leaves a counter copy older than the interface's 16 ring
   cycles (a bench probe, see `signoff/pending`).
 - The port budgets, RTL freeze and a clean `make signoff` follow once the
