@@ -277,6 +277,14 @@ before the landing; the second round was not reached. No top sign-off run
 has been made on an ECO result, and the top's ECO needs about two hours of
 routing as it stands.
 
+A probe top (top-x6, stopped after the tree; outside the flow's results)
+estimated clock wires on M4 and M5 instead, with everything else as top-p6.
+The tree stage then sees the slow branches: before the balance the clock
+groups ran from 720.4 to 880.9 ps, and after it from 867.3 to 1,010.8 ps
+(1,215 buffers), against 802.1 to 836.0 ps with the M6 and M7 estimate,
+since the balance can only delay early groups. The tree itself must then
+drive those branches harder; that is the first change for the next top.
+
 Left open
 ---------
 
