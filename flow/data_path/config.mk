@@ -30,3 +30,8 @@ export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 # Finish the global route with what overflow is left, so that the detailed router
 # and the sign-off tool show where the band is short of tracks
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# ECO
+# A third round: the second round's 61 routed nets were not extracted again, and two of them
+# kept 333.4 and 327.2 ps of slew against 320 (sign-dp-6)
+export ECO_ROUNDS = 3

@@ -55,11 +55,58 @@ proc balance_internal_delay { master pin_name slew } {
   return [expr {([balance_lookup $early $slew] + [balance_lookup $late $slew]) / 2.0}]
 }
 
+# Whether a cell's output drives any pin
+proc balance_drives_loads { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isInputSignal] } {
+        return 1
+      }
+    }
+    if { [llength [[$iterm getNet] getBTerms]] > 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a clock net feeds a buffer, a clock gate or a partition besides registers
+proc balance_shared_net { net } {
+  global balance_shared
+  set name [$net getName]
+  if { [info exists balance_shared($name)] } {
+    return $balance_shared($name)
+  }
+  set shared 0
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      set shared 1
+      break
+    }
+    # The tree builder's dummy loads (clkload*) drive nothing
+    if { ![$load isClocked] && [balance_drives_loads [$load getInst]] } {
+      set shared 1
+      break
+    }
+  }
+  set balance_shared($name) $shared
+  return $shared
+}
+
 # Group the core-clock sinks by the cell that drives them
 # Each group's delay is set at its driver's clock input: a leaf buffer's A, a clock gate's
 # CLK, or a partition's own clock pin. A group's arrival is its registers' mean, and for a
 # partition the centre of its view's clock tree paths.
 proc balance_groups { partitions } {
+  global balance_shared
+  array unset balance_shared
   set groups {}
   foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
     set inst [$pin instance]
@@ -75,6 +122,15 @@ proc balance_groups { partitions } {
       set slew [get_property $pin slew_max_rise]
       set centre [expr {[get_property $pin arrival_max_rise] + [balance_internal_delay $master core_clk $slew]}]
       dict set groups [[$iterm getInst] getName] [list $iterm $centre 1 $pin]
+      continue
+    }
+    # A register on a net that also feeds other clock cells is a group of its own, delayed at
+    # its own pin: delaying the net's driver would move every branch below it. On top-x6 such
+    # a group put five buffers ahead of a wire buffer that fed twelve leaves, and the latest
+    # group went from 880.9 to 1,010.8 ps.
+    if { [balance_shared_net [$iterm getNet]] } {
+      dict set groups [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [list $iterm [get_property $pin arrival_max_rise] 1 $pin]
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]

@@ -60,6 +60,16 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 # from the clock tree path arcs of their timing views.
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+# Smaller leaf clusters and a buffer every 60 um along the tree's branches
+# The 678 registers on the ungated tree spread over the core. With the stock clustering its
+# last branches were stars from one buffer to sinks up to 230 um away: 441 ps of slew at
+# four leaf inputs and groups from 867 to 907 ps after the balance (probe x, clock wires
+# estimated on M4 and M5). With these three settings: no clock pin over the slew limit,
+# groups from 849 to 875 ps, 1,051 balance buffers against 1,217 (probe x2); clusters of 5
+# within 20 um gave 19 slew misses and 2,664 balance buffers (probe x3).
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BUF_DISTANCE = 60
 
 # Routing
 # Route without the repair at global route. After the tree (+51 ps) the global-route

@@ -25,9 +25,14 @@ set core_height [expr {[dict get $outline die_height] - 2 * [dict get $outline m
 set strip_offset [expr {($strip_bottom + $core_height) / 2.0 - 0.336}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
   -offset [format %.3f $strip_offset] -number_of_straps 1
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+# M7, M8 and M9 at the M6 pitch, since the partitions draw their whole current through them
+# A probe of the floorplan with each partition's power from its own run and the M9 straps
+# as the feed read 20.4 mV (VDD) and 18.8 mV (VSS) at the sub-banks' pins with M7 at 10.8 um
+# and M8 and M9 at 21.6 um (sign-top-6b read 2.94% and 2.70%), and 12.7 and 12.2 mV with all
+# three at 5.4 um. M7 carried 1.2% of the top's global routes (top-p6).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
