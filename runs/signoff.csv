@@ -13,7 +13,7 @@ data_path,hold_slack_ns,0.009255
 data_path,max_delays_ns,1.0416
 data_path,period_ns,1.0416
 data_path,power_mw,48.6692
-data_path,setup_slack_ns,0.011221
+data_path,setup_slack_ns,0.010869
 data_path,synth_cells,41202
 data_path,timed_endpoints,39684
 data_path,wire_length_um,371606

@@ -204,14 +204,30 @@ balance_report "Before balancing" $groups
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
-set target [tcl::mathfunc::max {*}[lmap {key group} $groups { lindex $group 1 }]]
+# Each partition's registers aim at its lead on the top's registers (PARTITION_CLOCK_LEAD),
+# which the ECO would otherwise take out of the routed tree
+proc balance_lead { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { ![$master isBlock] || ![info exists ::env(PARTITION_CLOCK_LEAD)] } {
+    return 0.0
+  }
+  set leads $::env(PARTITION_CLOCK_LEAD)
+  if { ![dict exists $leads [$master getName]] } {
+    return 0.0
+  }
+  return [dict get $leads [$master getName]]
+}
+set target [tcl::mathfunc::max {*}[lmap {key group} $groups {
+  expr {[lindex $group 1] + [balance_lead [lindex $group 0]]} }]]
+
 for { set round 1 } { $round <= 2 } { incr round } {
   dict for {key group} $groups {
     lassign $group iterm mean count sink
+    set goal [expr {$target - [balance_lead $iterm]}]
     set start [get_property $sink arrival_max_rise]
     for { set stage 0 } { $stage < 12 } { incr stage } {
       set shift [expr {[get_property $sink arrival_max_rise] - $start}]
-      if { $target - $mean - $shift < $balance_tolerance } {
+      if { $goal - $mean - $shift < $balance_tolerance } {
         break
       }
       lassign [$iterm getAvgXY] found x y

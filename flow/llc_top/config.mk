@@ -60,16 +60,23 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 # from the clock tree path arcs of their timing views.
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
-# Smaller leaf clusters and a buffer every 60 um along the tree's branches
+# Leaf clusters of 20 within 60 um and a buffer every 60 um along the tree's branches
 # The 678 registers on the ungated tree spread over the core. With the stock clustering its
 # last branches were stars from one buffer to sinks up to 230 um away: 441 ps of slew at
 # four leaf inputs and groups from 867 to 907 ps after the balance (probe x, clock wires
-# estimated on M4 and M5). With these three settings: no clock pin over the slew limit,
-# groups from 849 to 875 ps, 1,051 balance buffers against 1,217 (probe x2); clusters of 5
-# within 20 um gave 19 slew misses and 2,664 balance buffers (probe x3).
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 40
+# estimated on M4 and M5). Clusters of 12 within 40 um gave no clock pin over the slew limit
+# there (probe x2), but on this pass's placement they made the gated trees three levels
+# deep: the balance then brought 341 groups to 954 ps with 2,249 buffers, whose clumps beside
+# the response merge's clock gates kept the global router in its overflow loops for over
+# 30 minutes (top-f). Clusters of 20 within 60 um: 1,035 buffers to 870 ps (probe f2); the
+# stock clustering: 1,800 to 925 ps (probe f1).
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 60
+# A tree-sized buffer half-way along each clock wire longer than 100 um, since the tree
+# builder still left 14 clock pins over the slew limit with global-route parasitics (probe x2)
+export CLOCK_REPEAT_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_REPEAT_DISTANCE = 100
 
 # Routing
 # Route without the repair at global route. After the tree (+51 ps) the global-route

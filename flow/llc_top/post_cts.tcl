@@ -2,6 +2,7 @@
 
 # Balance the partitions' clocks against the top's registers, before the SDC is read again
 set_propagated_clock [all_clocks]
+source $::env(LEVEL_DIR)/clock_repeaters.tcl
 source $::env(LEVEL_DIR)/clock_balance.tcl
 
 source $::env(LEVEL_DIR)/feedthrough.tcl
