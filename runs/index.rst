@@ -485,6 +485,39 @@ from route-3 on from the second, where hold is after repair.
      -
      - 162,216
      - `sixth pass <sixth_pass.rst>`_
+   * - dp-p7 (sign-dp-7)
+     - ``data_path``
+     - GDS after a three-round ECO, full sign-off run: SIGNOFF PASS
+     - +10.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - pass
+     - 14,893 (die)
+     - 48,297
+     - `seventh pass <seventh_pass.rst>`_
+   * - top-p7 (sign-top-7a)
+     - ``llc_top``
+     - GDS before its ECO, sign-off run with --only
+     - -145.8
+     - -1,291
+     - -61.3 (FF)
+     - 0
+     - not run
+     - 158,608 (die)
+     - 16,018
+     - `seventh pass <seventh_pass.rst>`_
+   * - flat-top-7
+     - slice, flat
+     - flat timing of top-p7 with every instance's SPEF
+     - -127.0
+     - -2,153
+     - -61.3 (FF)
+     -
+     -
+     -
+     - 162,015
+     - `seventh pass <seventh_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -129,3 +129,95 @@ DRC and mutants (26 of 30, 17 of 20 control; survivors 15, 16, 21, 27 and
 control 99, 100, 103, as in sign-dp-6). A first run of the same database was
 stopped after 47 minutes, when its electrical check had passed and failed
 only on the pending row ``data_path:electrical``, which was then removed.
+
+Top
+---
+
+The top (top-p7) was built again from synthesis against the sub-bank's views
+and the data path's new views, with the grid and tree above, on twelve
+threads. Its tree stage put 43 repeaters on clock wires and 1,035 balance
+buffers (317 groups from 770.3 to 887.6 ps, flow, placement parasitics; the
+data path's registers at 770.3 ps, 100 ps ahead of the target of 870.3 ps).
+Global routing took 3 minutes with no overflow and no clock pin over the
+slew limit (probe on its database, global-route parasitics: 518 signal pins
+over, setup -255.9 ps at the ring node's configuration clock gate, hold
+-55.4 ps). Detailed routing took about 85 minutes on twelve threads, beside
+the data path's sign-off run, and ended with no violation (9,994, 1,311,
+989, ..., 8, 0); the top has 16,018 placed cells.
+
+.. image:: ../doc/images/llc_top_route_topp7.png
+
+*The routed top of top-p7 before its ECO (the flow's final report).*
+
+.. image:: ../doc/images/llc_top_clocks_topp7.png
+
+*The core clock tree of top-p7 (the flow's final report).*
+
+The sign-off run with --only (sign-top-7a: timing, crossings, macros,
+routing, placement, grid, power and ir, on the routed database before the
+ECO) passes crossings, placement, parasitics, corners, grid, power, macros,
+routing, exceptions, constrained and sdc. Its ir check passes (1.82% VDD,
+1.74% VSS, worst at ``u_data_path``) and fails only on the pending row
+``llc_top:ir``, which no longer has a miss under it (removed with this
+record); but the tool notes that the sub-bank's power is only what Liberty
+and ``power.macro_mw`` state, and the run's power is 54.9 mW against
+185.9 mW in sign-top-6b, so the sub-banks drew nothing in it. The grid
+probe above, with each sub-bank at 32.7 mW, read the same worst figures
+(12.7 and 12.2 mV). It misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sign-top-6a
+     - sign-top-7a
+   * - setup at SS
+     - -203.1 ps, 115 endpoints
+     - -145.8 ps, 39 endpoints (``u_subbank0/rsp_valid`` to ``u_response_merge.mrsp_flit[5]``)
+   * - hold at FF
+     - -182.5 ps
+     - -61.3 ps, 374 endpoints (``u_request_queue.port_state[0]`` to ``g_store[4].stored[1]``)
+   * - slew pins over 320 ps at SS
+     - 371 (655.5 ps, a clock star)
+     - 149 (494.4 ps at ``place8813/A``), signal nets only
+   * - port registers' spread at SS
+     - 155.6 ps (32 of 199 over)
+     - 54.3 ps (2 of 199 over), against 52.1 ps
+
+Flat timing of the slice on the routed top before its ECO and the partitions'
+final databases (flat-top-7, ``scripts/flat_timing.sh``, 162,015 cells,
+about two minutes a corner):
+
+.. code-block:: text
+
+   slow: setup core_clk  MISS worst -127.0 ps, TNS -2152.9 ps, 51 failing endpoints
+   slow: hold core_clk   MISS worst -58.7 ps, TNS -4087.2 ps, 207 failing endpoints
+   slow: lookup u_subbank0 MISS lookup request setup -5.9, lookup response setup -126.0 ps
+   slow: lookup u_subbank1 MISS lookup response setup -23.7 ps
+   slow: skew core_clk   MISS 135.8 ps over 26353 sinks, limit 100 ps
+   fast: setup core_clk  pass worst 205.8 ps
+   fast: hold core_clk   MISS worst -61.3 ps, TNS -8710.8 ps, 406 failing endpoints
+   fast: ports u_data_path MISS read response hold -18.4 ps
+   fast: skew core_clk   MISS 127.1 ps over 26353 sinks, limit 100 ps
+
+``scripts/check_ir_shares.py`` now runs on sign-top-7a and passes its three
+checks (VDD 0.57% + 1.82% = 2.39%, VSS 0.50% + 1.74% = 2.24%, against 3%),
+with the same gap in the sub-banks' power; it also reports the stale row.
+
+The top's ECO
+-------------
+
+The ECO started on the routed database at setup -145.8 ps and hold -61.3 ps
+(flow). Its partition alignment found the data path within 0.5 ps of its
+target and the sub-banks 15 to 28 ps late, with no balance buffer small
+enough to take out; one register on a clock trunk got its own buffer. Its
+first round repaired 108 slew misses (91 buffers), setup to +15.6 ps (flow)
+and hold with 350 buffers, leaving -43.6 ps at ``u_subbank1/scan_in[2]``
+(RSZ-0064), and unrouted 1,564 nets. The router's first pass then reported
+10,922 violations, about as many as the top's first full routing, and the
+attempt stopped after about 55 minutes on DRT-1231 (``u_response_merge.
+g_source[3].u_queue.g_entry[1].stored[3]/SI`` without an access point). The
+second attempt, with that pin's net unrouted too, was at 4,041 violations in
+its third iteration when it was stopped before the landing. Why the router
+treats the whole top after an ECO of 1,564 nets, where the data path's ECO
+of 520 nets routed in minutes, is not known yet.
