@@ -79,7 +79,26 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
 
   # Keep 10 ps in hand at each end, since the sign-off tool extracts the new wires afresh
   repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+
+  # Legalize only the new and resized cells: every other placed cell is locked meanwhile
+  # Left free, the legalizer shifted neighbours of the top's 441 new cells, and their nets
+  # were routed again with them (1,565 nets; the router's first pass read 10,922 violations).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
+      continue
+    }
+    if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 960 "ECO: [llength $locked] unchanged cells held in place while the legalizer ran."
 
   # Unroute the nets of every cell that was added, resized or moved
   # The router then routes those nets again and keeps every other wire.
@@ -145,10 +164,24 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     break
   }
 
+  # Take the clock tree's non-default rules off every net
+  # The balance buffers' nets inherit the tree's double spacing, and the router then read
+  # 2,917 M1 and 1,227 M2 spacing violations at their pins and rails on the top, which no
+  # iteration removed. The routed wires keep their wider spacing; the sign-off deck holds
+  # every net to the technology's own spacing.
+  set ruled 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  utl::info FLW 959 "ECO: non-default rules taken off $ruled nets."
+
   # Route the changed nets
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 } message]
+    -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 } message]
   set text [utl::teeStringEnd]
   if { $failed } {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]

@@ -15,6 +15,10 @@ if { $::eco_round == 1 && $::eco_step eq "before_global_route" } {
     unset ::eco_touch_iterms
   }
   source $::env(LEVEL_DIR)/clock_sinks.tcl
+  # Port buffers of partition inputs that miss hold become delay cells in this round too:
+  # left to the second round, u_subbank1/scan_in[2] stayed at -43.6 ps after the first
+  # round's hold repair, which leaves those nets alone, and each round costs a detailed route
+  source $::env(LEVEL_DIR)/port_delay.tcl
 } elseif { $::eco_step eq "global_route" } {
   # Slow the port buffers of partition inputs that still miss hold, against the wires of the
   # round before, which hold the new clock alignment
