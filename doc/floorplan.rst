@@ -16,6 +16,12 @@ pin-order list. The flow reads it from there (``flow/llc_top/outline.tcl``) and
 stops when a partition's abstract no longer has the size that the list was
 made for.
 
+The outline is fixed at 563.220 x 281.610 um (158,608 um2), the die of the
+seventh pass. The top's config gives it as ``DIE_OUTLINE``, and the flow stops
+at the floorplan (FLW-0956) when the pin-order list was made for another die,
+so that a partition which grows must fit the fixed outline. The stop was seen
+once on a probe that gave a die of 563.220 x 282.150 um.
+
 Sizes
 -----
 

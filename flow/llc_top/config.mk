@@ -42,6 +42,8 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
+# The die is fixed at 563.22 x 281.61 um (2:1), the outline of the seventh pass
+export DIE_OUTLINE = 563.220 281.610
 export SOUTH_PIN_LIST = $(PROJECT_ROOT)/floorplan/south_pins.csv
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -6,6 +6,13 @@ source $::env(LEVEL_DIR)/list_outline.tcl
 # Read the outline that the pin list was generated for
 set outline [read_outline $::env(SOUTH_PIN_LIST)]
 
+# Stop when the list was made for another die than the fixed one
+lassign $::env(DIE_OUTLINE) fixed_width fixed_height
+if { abs([dict get $outline die_width] - $fixed_width) > 0.0005 || abs([dict get $outline die_height] - $fixed_height) > 0.0005 } {
+  utl::error FLW 956 [format "the pin list is for a die of %.3f x %.3f um, the outline is fixed at %.3f x %.3f um." \
+    [dict get $outline die_width] [dict get $outline die_height] $fixed_width $fixed_height]
+}
+
 # Stop when the partitions are no longer the size the list was made for
 foreach {master key} {tag_subbank subbank data_path data_path} {
   lassign [macro_size $master] real_width real_height
