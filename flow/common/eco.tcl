@@ -13,7 +13,8 @@ proc eco_read_spef { path } {
     read_spef -corner $corner $path
   }
 }
-eco_read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+set eco_spef $::env(RESULTS_DIR)/6_0_routed.spef
+eco_read_spef $eco_spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -36,8 +37,9 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   if { $round > 1 } {
     # Extract the wires of the round before, as the final report does
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_eco_round.spef
-    eco_read_spef $::env(RESULTS_DIR)/6_eco_round.spef
+    set eco_spef $::env(RESULTS_DIR)/6_eco_round.spef
+    write_spef $eco_spef
+    eco_read_spef $eco_spef
     set slew_misses [sta::max_slew_violation_count]
     set cap_misses [sta::max_capacitance_violation_count]
     set setup [sta::worst_slack_cmd max]
@@ -75,6 +77,13 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   }
   # Repair slew and load against the extracted wires, which left 147 of the data path's pins
   # over the slew limit that its estimates had met
+  # Estimate every net, then read the extracted wires again over the estimates
+  # The nets that the repair adds then get placement estimates. Without them they counted no
+  # wire (EST-0027), and 60 pins on the top's new nets were over the slew limit after two
+  # rounds (sign-top-8). Done after the level's edits, whose nets an estimate would otherwise
+  # leave invalid (EST-0104).
+  estimate_parasitics -placement
+  eco_read_spef $eco_spef
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
   # Keep 10 ps in hand at each end, since the sign-off tool extracts the new wires afresh

@@ -88,6 +88,8 @@ export CLOCK_REPEAT_DISTANCE = 100
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ECO
+# Three rounds, as the data path: each round's new wires leave a few new slew misses
+export ECO_ROUNDS = 3
 export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/feedthrough.tcl
 export ECO_EDIT_TCL = $(LEVEL_DIR)/eco_edits.tcl
 # Lead of each partition's registers on the top's own registers, in ps at the slow corner.

@@ -19,8 +19,10 @@ if { $::eco_round == 1 && $::eco_step eq "before_global_route" } {
   # left to the second round, u_subbank1/scan_in[2] stayed at -43.6 ps after the first
   # round's hold repair, which leaves those nets alone, and each round costs a detailed route
   source $::env(LEVEL_DIR)/port_delay.tcl
+  source $::env(LEVEL_DIR)/port_drive.tcl
 } elseif { $::eco_step eq "global_route" } {
   # Slow the port buffers of partition inputs that still miss hold, against the wires of the
   # round before, which hold the new clock alignment
   source $::env(LEVEL_DIR)/port_delay.tcl
+  source $::env(LEVEL_DIR)/port_drive.tcl
 }
