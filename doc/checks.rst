@@ -543,6 +543,36 @@ belongs to a group except the clocks and the scan ports, which have no timed
 path while ``scan_en`` is held at 0. ``partition_ports.txt`` shows the four
 sub-bank placements side by side.
 
+Last, the session measures the outside delays of each port group of each
+placement as the partition's own SDC would state them, against the
+placement's mean ``core_clk`` arrival at its registers (each register midway
+between its early and late arrival, SRAM clock pins left out, as
+``at_mean_arrival`` takes it). An input's delays are its latest and earliest
+arrival at the first load inside the partition, less the mean. An output's
+are the period plus the mean less the setup required time at its driver, and
+the mean less the hold required time there. Both required times come from the
+checked paths through the driver, because OpenSTA seeds a pin's own hold
+required time from the early clock arrival at the capturing register. The
+flat required times already hold the top's clock uncertainty, which the
+partition's SDC applies again, so an output's figures leave it out (30 ps of
+setup and 8 ps of hold).
+The lookup groups repeat the request and response ports and the ring group
+runs on ``ring_clk``, so neither is measured, and tied outputs are listed as
+constants. A port without a leaf pin inside, an arrival or a checked path
+stops the run.
+
+``scripts/port_budgets.py SLOW FAST`` reads ``partition_budgets.txt`` of the
+two corners' folders and writes one ``[[timing.port]]`` entry for each group
+into ``signoff/tag_subbank.toml`` and ``signoff/data_path.toml``, between the
+lines that mark the generated block, and leaves the rest of each file as it
+is. The block stands before the functional ``*`` entry, because sign-off binds
+each port to the first entry that matches it. An entry holds the fast corner's
+smallest and the slow corner's largest delay over the placements, widened to
+the functional ``*`` entry's budget and rounded outwards to 1 ps, so that it
+equals or tightens that entry. The script stops, and writes nothing, on a line
+it cannot read, a group without its figures, a file cut short or two corners
+that disagree.
+
 For the skew the session takes, at every register and SRAM clock pin on
 ``core_clk`` in the top and in the five partition instances, the early and
 the late arrival of the pin's active edge. The skew is the larger of the
@@ -573,6 +603,9 @@ which every path's slack already counts, so it is not judged.
    * - ``skew.txt``
      - arrival extremes of each instance, the pins at the extremes of the
        slice and OpenSTA's latency report
+   * - ``partition_budgets.txt``
+     - outside delays of each port group of each placement, with the port
+       that sets each, for ``scripts/port_budgets.py``
    * - ``flat_timing.log``
      - the session's own output
 

@@ -45,7 +45,7 @@ done
 # Time the corner in one session
 mkdir -p "$output" || cannot_run "cannot make $output"
 output=$(cd "$output" && pwd)
-rm -f "$output/summary.txt"
+rm -f "$output/summary.txt" "$output/partition_budgets.txt"
 cpus=${FLAT_CPUS:-0-3}
 limit=${FLAT_TIMEOUT:-3h}
 echo "flat_timing.sh: $corner corner, sta on CPUs $cpus, log in $output/flat_timing.log"
@@ -78,7 +78,7 @@ for name in link parasitics constraints "setup core_clk" "hold core_clk" "setup 
   grep -Eq "^$name +(pass|MISS) " "$summary" || cannot_run "the summary has no item '$name'"
 done
 for report in link.txt parasitics.txt clocks.txt worst_setup.txt worst_hold.txt partition_ports.txt \
-  partition_paths.txt south_ports.txt south_paths.txt skew.txt; do
+  partition_paths.txt south_ports.txt south_paths.txt skew.txt partition_budgets.txt; do
   [ -s "$output/$report" ] || cannot_run "report $report is empty"
 done
 

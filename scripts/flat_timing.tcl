@@ -459,6 +459,9 @@ item "south ports" [expr {[llength $failed] == 0}] "worst setup [dict get $south
 # Core clock skew across both levels
 source [file join [file dirname [info script]] check_skew.tcl]
 
+# Outside delays at the partition ports
+source [file join [file dirname [info script]] partition_budgets.tcl]
+
 # Result
 set exit_code [expr {$misses ? 1 : 0}]
 note "RESULT [expr {$misses ? "MISS" : "PASS"}] $corner exit=$exit_code misses=$misses"
