@@ -206,6 +206,13 @@ sent the configuration again. The ring side refuses every frame while its
 synchronized copy of ``cfg_taken`` is low. Because of the synchronizer, the
 refusals start two to three ring cycles after the core reset.
 
+The status handshake stalls while the core side is in reset, so after a long
+reset the status copy is as old as the reset. The ring side therefore keeps
+refusing after ``cfg_taken`` returns until it has seen a status acknowledge
+with the core side ready (``stat_fresh``). The acknowledge and ``cfg_taken``
+can cross on the same ring edge, and without the flag the first read was
+answered one cycle before the copy took the new word.
+
 Both handshakes must survive a reset of either side in mid-transfer without
 the receiver taking a changing value:
 
@@ -238,3 +245,13 @@ Choices where the specification is silent
 * The valid and credit outputs follow ``rst_n`` through the four-edge reset
   path in both directions, so they can stay active for up to four cycles
   after ``rst_n`` falls.
+
+RTL freeze
+----------
+
+The RTL of every level is frozen from the change that makes the ring node
+refuse frames after a core reset until a new status word has arrived
+(``stat_fresh``). A later RTL change needs a reason from a report, a review
+or a failing test, and its commit names that reason. The layouts of the
+eighth pass were built from the RTL before the change, so every level is
+built and signed off again on the frozen RTL.

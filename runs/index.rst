@@ -518,6 +518,50 @@ from route-3 on from the second, where hold is after repair.
      -
      - 162,015
      - `seventh pass <seventh_pass.rst>`_
+   * - ts-p6 (sign-ts-8)
+     - ``tag_subbank``
+     - sign-off run of ts-p6's GDS again, for the top's power and levels checks: SIGNOFF PASS
+     - +11.1
+     - 0
+     - +8.1 (FF)
+     - 0
+     - pass
+     - 18,943 (die)
+     - 24,415
+     - `eighth pass <eighth_pass.rst>`_
+   * - eco-top-8 (sign-top-8)
+     - ``llc_top``
+     - GDS after a two-round ECO on top-p7, full sign-off run: DRC, LVS, IR and levels pass
+     - -67.1
+     - -727
+     - +0.8 (FF)
+     - 0
+     - pass
+     - 158,608 (die)
+     - 16,530
+     - `eighth pass <eighth_pass.rst>`_
+   * - eco-top-9 (sign-top-9)
+     - ``llc_top``
+     - GDS after a three-round ECO on top-p7, full sign-off run
+     - -32.3
+     - -131
+     - HOLD9
+     - 0
+     - DRC9
+     - 158,608 (die)
+     - 16,453
+     - `eighth pass <eighth_pass.rst>`_
+   * - flat-top-9
+     - slice, flat
+     - flat timing of eco-top-9 with every instance's SPEF
+     - -119.2
+     - -1,736
+     - -0.2 (FF)
+     -
+     -
+     -
+     - 162,450
+     - `eighth pass <eighth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

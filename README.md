@@ -8,60 +8,65 @@ It is built in ASAP7 for 960 MHz at SS (0.63 V, 100 C) as a top level
 `llc_top` with two hardened partitions: `tag_subbank`, placed four times, and
 `data_path`.
 
-![llc_top routed, run top-p7](doc/images/llc_top_route_topp7.png)
+![llc_top routed, run eco-top-9](doc/images/llc_top_route_topeco9.png)
 
-*`llc_top` routed (run top-p7, before its ECO; the flow's final report), die
-563.22 x 281.61 um: four sub-banks along the north edge, the data path in the
-south-centre behind its data pins, the top's logic in the band between them
-and east of the data path. Its clock tree is in
-[doc/images](doc/images/llc_top_clocks_topp7.png); the routed data path (run
+*`llc_top` routed after its ECO (run eco-top-9; the flow's final report), die
+563.22 x 281.61 um, fixed: four sub-banks along the north edge, the data path
+in the south-centre behind its data pins, the top's logic in the band between
+them and east of the data path. Its clock tree is in
+[doc/images](doc/images/llc_top_clocks_topeco9.png); the routed data path (run
 dp-exp-2) and sub-bank (run eco-1) of earlier passes are there too.*
 
-The design is not signed off. In the seventh pass (record in
-[runs/seventh_pass.rst](runs/seventh_pass.rst)) both partitions end their
-full sign-off runs in **SIGNOFF PASS**: the sub-bank (sign-ts-6) and now the
-data path (sign-dp-7, after a third ECO round that repaired its last two slew
-pins). The top was built again with a new clock tree (clock wires estimated
-on M4 and M5, where the router takes them, repeaters on clock wires over
-100 um, a balance that no longer delays shared branches) and a denser grid on
-M7 to M9, and routed with no violation (top-p7). Before its ECO it misses
-setup by 145.8 ps and hold by 61.3 ps, has 149 signal pins over the slew
-limit and no clock pin over it, its port registers spread 54.3 ps against
-52.1, and its static drop is 1.82% (VDD) and 1.74% (VSS) against 2.2%
-(sign-top-7a, --only), though that run counted no power for the sub-banks
-(a probe with it read the same 1.81%/1.74%). Flat timing of the whole slice
-(flat-top-7) reads 135.8 ps of core-clock skew across the levels, against
-248.9 ps in the sixth pass. The top's ECO stopped on a pin without an access
-point in its first attempt, and its second attempt was stopped before the
-landing, still routing. Figures name their runs (records in
-[runs/](runs/index.rst)). RTL freeze has not been declared.
+The design is not signed off. Both partitions end their full sign-off runs in
+**SIGNOFF PASS** (sign-ts-8 and sign-dp-7). In the eighth pass (record in
+[runs/eighth_pass.rst](runs/eighth_pass.rst)) the top's ECO was finished: it
+now routes clean in three rounds. The top's first full sign-off run
+(sign-top-8, after a two-round ECO) passed DRC, LVS, static IR (1.82% VDD,
+with each sub-bank's 32.7 mW counted), hold at every corner (+0.8 ps at FF),
+crossings, the bench, coverage, mutants and the levels check. It failed only
+on pending rows that its own results had cleared, and stayed open on setup
+(-67.1 ps), on 60 pins over the slew limit and on one port register 1 ps
+outside the spread. The three-round ECO (eco-top-9) took setup to -32.3 ps
+(8 endpoints) and the slew misses to 7 pins (sign-top-9a, timing only; the
+full run sign-top-9 is SIGNTOP9). Flat timing of the slice (flat-top-9) misses
+setup by 119.2 ps at SS, at the sub-banks' request and control inputs, and
+hold by 0.2 ps at FF. Core-clock skew across the levels is 129.7 ps against
+100.
+
+The ring node was changed after these runs. After a long core reset it
+answered the first counter read with the copy from before the reset, 43 to
+63 ring cycles old against the interface's 16 (a new bench case). It now
+refuses frames until a status word loaded after the release has arrived.
+**RTL freeze is declared with this change** (see [RTL freeze](#rtl-freeze)).
+The layouts above are of the RTL before it, so every level must be built and
+signed off again. Figures name their runs (records in [runs/](runs/index.rst)).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` +10.9 ps; `llc_top` -145.8 ps (39 endpoints, before its ECO) | sign-ts-6, sign-dp-7, sign-top-7a |
-| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +9.3 ps; `llc_top` -61.3 ps at FF (before its ECO) | sign-ts-6, sign-dp-7, sign-top-7a |
-| slew, capacitance | Liberty and SDC limits | `tag_subbank` and `data_path` met; `llc_top` 149 pins at SS (worst 494.4 ps, signal nets; no clock pin over) | sign-ts-6, sign-dp-7, sign-top-7a |
-| lookups per cycle | at least 1.0 | 1.000 | sign-ts-6 bench |
-| data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-6 bench |
-| data-out lines per cycle | at least 0.5 | 0.500 | sign-ts-6 bench |
-| refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-ts-6 bench |
-| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); in flat timing u_subbank0 misses its lookup response setup at SS (-126.0 ps) and u_subbank1 by 23.7 ps | sign-ts-6 bench, flat-top-7 |
-| coverage | 90% of lines and branches | `tag_subbank` and `data_path` pass (data path 100% of lines and branches) | sign-ts-6, sign-dp-7 |
-| mutants caught | 26 of 30, 14 of 20 in control | `tag_subbank` 28 of 30, 18 of 20 control; `data_path` 26 of 30, 17 of 20 control | sign-ts-6, sign-dp-7 |
-| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,415 / 48,297 / 16,219 routed (the top before its ECO) | ts-p6, dp-p6, top-p6 |
-| SLVT share | at most 32% | 22.4% / 22.5% / 12.0% | the flow's cell reports of ts-p6, dp-p6, top-p6 |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` +10.9 ps; `llc_top` -32.3 ps (8 endpoints; -67.1 ps after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9a (sign-top-8) |
+| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +9.3 ps; `llc_top` +0.8 ps at FF | sign-ts-8, sign-dp-7, sign-top-8 |
+| slew, capacitance | Liberty and SDC limits | `tag_subbank` and `data_path` met; `llc_top` 7 pins over the slew limit at SS (worst the port buffer `input4930` at 652.7 ps) and 1 over the load limit (60 and 2 after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9a (sign-top-8) |
+| lookups per cycle | at least 1.0 | 1.000 | sign-ts-8 and sign-top-8 benches |
+| data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-8 and sign-top-8 benches |
+| data-out lines per cycle | at least 0.5 | 0.500 | sign-ts-8 and sign-top-8 benches |
+| refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-ts-8 and sign-top-8 benches |
+| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); in flat timing u_subbank0 misses its lookup request setup at SS by 89.9 ps and its response by 12.5 ps, u_subbank1 its request by 22.1 ps | sign-ts-8 bench, flat-top-9 |
+| coverage | 90% of lines and branches | `llc_top` 99.74% / 99.68%, `tag_subbank` 99.32% / 99.16%, `data_path` 100% / 100% (on the changed ring node, --only runs); every level passed its full run before the change | ring-node change, sign-top-8, sign-ts-8, sign-dp-7 |
+| mutants caught | 26 of 30, 14 of 20 in control | `llc_top` 26 of 30, 15 of 20 control; `tag_subbank` 28 of 30, 18 of 20; `data_path` 26 of 30, 17 of 20 (on the changed ring node) | ring-node change |
+| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,415 / 48,297 / 16,453 routed | ts-p6, dp-p6, eco-top-9 |
+| SLVT share | at most 32% | 22.4% / 22.5% / 11.7% | the flow's cell reports of ts-p6, dp-p6, eco-top-9 |
 | partition utilization | 53% at the start | 53% outline (52.99% data path) | floorplan check |
 | plain channels | at most 12 um | 10.962 um | top-fp-2 |
-| outline | 2:1 | 563.22 x 281.61 um (not frozen) | top-fp-2 |
+| outline | 2:1 | 563.22 x 281.61 um, 158,608 um2, fixed (the floorplan stops on another die) | top-fp-2 |
 | south pin order | equal to the list | equal, 1,916 pins | top-cts-3 |
 | layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
 | scan chains | every flop on a chain, shift passes | `tag_subbank` and `data_path` shift passes on the routed netlists of ts-p5 and dp-p5 | check_scan_shift |
-| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.57% / 0.38%, `data_path` 0.47% / 0.50%; top 1.82% VDD, 1.74% VSS (no sub-bank power counted; probe with it: 1.81% / 1.74%); sums 2.39% / 2.24% | sign-ts-6, sign-dp-7, sign-top-7a, check_ir_shares |
-| core clock skew across levels | at most 100 ps | 135.8 ps at SS, 127.1 ps at FF; the top's port registers spread 54.3 ps | flat-top-7, sign-top-7a |
-| flat timing with parasitics | SS and FF | setup -127.0 ps at SS, hold -61.3 ps at FF (routed top before its ECO) | flat-top-7 |
-| DRC, LVS | no class beyond a stock block's | `tag_subbank` and `data_path` pass; top not run | sign-ts-6, sign-dp-7 |
+| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.57% / 0.38%, `data_path` 0.47% / 0.50%; top 1.82% (12.7 mV, each sub-bank at 32.7 mW); sums 2.39% / 2.24% | sign-ts-8, sign-dp-7, sign-top-8, check_ir_shares |
+| core clock skew across levels | at most 100 ps | 129.7 ps at SS, 126.4 ps at FF; the top's port registers spread 55.1 ps against 52.1 (9 of 199 over; 53.1 ps, 1 over, after the two-round ECO) | flat-top-9, sign-top-9a (sign-top-8) |
+| flat timing with parasitics | SS and FF | setup -119.2 ps at SS (40 endpoints), hold -1.9 ps at SS and -0.2 ps at FF | flat-top-9 |
+| DRC, LVS | no class beyond a stock block's | every level passes (the top on 331 of its 1,653 windows, the deck's sample) | sign-ts-8, sign-dp-7, sign-top-8 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
@@ -71,22 +76,24 @@ path is about twice its estimate (see [the first synthesis](runs/first_synthesis
 Open items are listed in `signoff/pending`, in the design review table
 (`doc/design_review.rst`) and in the run records.
 
-- The top's ECO (partition clock alignment, then repair in two rounds) has
-  not finished a run: its first round's routing stopped on a pin without an
-  access point (DRT-1231) after about 55 minutes, and the second attempt was
-  stopped with 4,041 violations left in its third iteration. Its router's
-  first pass reported 10,922 violations for 1,564 changed nets, about as many
-  as the top's first full routing. No top DRC, LVS or full sign-off run has
-  been made.
-- Before the ECO the top misses setup at the sub-banks' response outputs and
-  at the reset's fan-out, hold on top register-to-register paths, and the
-  slew limit on 149 signal pins; the flow skips repair at global route.
-- Core-clock skew across the levels is 135.8 ps against 100 (flat-top-7).
-- The top's IR figure of sign-top-7a counted no sub-bank power.
-- A long core reset leaves a counter copy older than the interface's 16 ring
-  cycles (a bench probe, see `signoff/pending`).
-- The port budgets, RTL freeze and a clean `make signoff` follow once the
-  top is closed.
+- The top misses setup by 32.3 ps at SS (sign-top-9a), on paths from the
+  sub-banks' `rsp_valid` through the response merge to the `mrsp` port
+  registers, and 7 pins are over the slew limit, the worst at the port
+  buffer `input4930`, which the ECO's port-buffer step did not upsize.
+- One to nine of the 199 port registers lie outside the 52.1 ps spread.
+- Flat timing misses setup at the sub-banks' request, control and
+  data-path ports (-119.2 ps) and core-clock skew is 129.7 ps against 100.
+- The port budgets measured in flat timing are now in the partitions'
+  sign-off configurations, and their SDCs do not meet them yet (BUDGETS).
+- Every level must be built and signed off again on the frozen RTL; there
+  has been no clean `make signoff`.
+
+## RTL freeze
+
+RTL freeze is declared with the ring node's refusal after a core reset
+(the commit that adds `stat_fresh`). From then on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The layouts
+and sign-off runs of the eighth pass are of the RTL before that change.
 
 ## Tools
 
