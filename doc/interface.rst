@@ -643,8 +643,11 @@ decrement ``hop`` of a frame with ``done`` clear and pass it on unchanged
 otherwise. A frame that leaves with ``done`` clear named no node.
 
 Writes are posted. A read returns the node's ring-side copy, which is at most 16
-ring cycles old for a counter. A configuration register reads back the last
-value written to it at once.
+ring cycles old for a counter. After a core reset, a node refuses every frame
+until its core side has taken its configuration and returned a status word
+loaded after the release, so the limit holds for the first counter that you
+read as well. A configuration register reads back the last value written to it
+at once.
 
 .. list-table::
    :header-rows: 1

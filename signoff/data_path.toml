@@ -93,6 +93,73 @@ output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Generated port budgets, from the flat timing: begin
+# Written by 'python3 scripts/port_budgets.py SLOW FAST' from partition_budgets.txt of the two corners; do not edit by hand
+# Each entry holds the slow corner's largest and the fast corner's smallest outside delay over the placements, in ns
+
+# Data array
+[[timing.port]]
+name = ["da_cmd[*]", "da_wdata[*]", "da_rdata[*]", "da_rvalid", "da_phase"]
+modes = ["func"]
+input_ns = [-0.002, 0.729]
+output_ns = [0.0, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Write data
+[[timing.port]]
+name = ["mdin_valid", "mdin_flit[*]", "mdin_credit", "line_valid", "line_buffer[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.729]
+output_ns = [0.0, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Read data
+[[timing.port]]
+name = ["mdout_valid", "mdout_flit[*]", "mdout_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.729]
+output_ns = [0.0, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Memory
+[[timing.port]]
+name = ["memreq_valid", "memreq_flit[*]", "memreq_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.729]
+output_ns = [0.0, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Read response
+[[timing.port]]
+name = ["rdrsp_valid", "rdrsp_flit[*]"]
+modes = ["func"]
+output_ns = [-0.014, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Control
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Commands
+[[timing.port]]
+name = ["dmd_*", "swp_*", "wb_ticket[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.729]
+output_ns = [-0.011, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Generated port budgets: end
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -77,6 +77,61 @@ output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Generated port budgets, from the flat timing: begin
+# Written by 'python3 scripts/port_budgets.py SLOW FAST' from partition_budgets.txt of the two corners; do not edit by hand
+# Each entry holds the slow corner's largest and the fast corner's smallest outside delay over the placements, in ns
+
+# Request
+[[timing.port]]
+name = ["req_valid", "req_op[*]", "req_txid[*]", "req_set[*]", "req_tag[*]", "req_way[*]", "req_state[*]", "req_dirty", "req_buffer[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.796]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Request credit
+[[timing.port]]
+name = ["req_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Response
+[[timing.port]]
+name = ["rsp_valid", "rsp_flit[*]"]
+modes = ["func"]
+output_ns = [0.0, 0.832]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# To data path
+[[timing.port]]
+name = ["dmd_valid", "dmd_op[*]", "dmd_set[*]", "dmd_way[*]", "dmd_buffer[*]", "dmd_txid[*]", "dmd_state[*]", "dmd_dirty", "swp_valid", "swp_op", "swp_set[*]", "swp_way[*]", "swp_tag[*]", "swp_urgent"]
+modes = ["func"]
+output_ns = [0.0, 0.911]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# From data path
+[[timing.port]]
+name = ["dmd_done", "swp_done", "wb_ticket"]
+modes = ["func"]
+input_ns = [-0.011, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Control
+[[timing.port]]
+name = ["rst_n", "cfg_n[*]", "cfg_m[*]", "phase[*]", "init_done"]
+modes = ["func"]
+input_ns = [-0.009, 0.758]
+output_ns = [0.0, 0.729]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Generated port budgets: end
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

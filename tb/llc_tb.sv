@@ -2232,6 +2232,7 @@ module llc_tb;
     u_sb.check_quiet("reset");
     test_ring_reset_in_transfer();
     counters_across_core_reset();
+    counters_after_long_core_reset();
   endtask
 
   // Ring resets that meet the configuration handshake in flight: inside a long core reset, where the ring side
@@ -2417,6 +2418,132 @@ module llc_tb;
     end
     check_request_counters("counters across a core reset");
     u_sb.check_quiet("counters across a core reset");
+  endtask
+
+  // Counter reads right after a long core reset. The interface lets a node refuse frames while its core side is in
+  // reset, and an answered counter read must return a value that the counter held in the 16 ring cycles before the
+  // answer. Without traffic after the release a counter holds its figure until the reset reaches it, four core cycles
+  // after rst_n is sampled low, and 0 from then on, so an answer may carry the old figure only while that edge is
+  // at most 16 ring cycles before the answer. The check takes the answer at its earliest edge, the target's hop count
+  // of ring cycles after the frame entered, and the end of the figure at its latest, both in the node's favour.
+  localparam int LONG_RESET_ROUNDS = 6;
+  localparam int LONG_RESET_CYCLES = 400;
+  localparam int COUNTER_AGE_LIMIT = 16;
+  localparam int LONG_RESET_ANSWERS = 16;
+  localparam int LONG_RESET_READS = 120;
+
+  function automatic logic [39:0] long_reset_line(input int round);
+    return make_line(29'h6F0 + 29'(round), set_of_local(2'd0, 9'(360 + round)));
+  endfunction
+
+  task automatic counters_after_long_core_reset();
+    request_t    r;
+    int          txid;
+    int          hop;
+    logic [7:0]  addr;
+    string       name;
+    int          figure;
+    int          low_cycles;
+    logic [39:0] line;
+    int          ids[$];
+    logic [46:0] frame;
+    int          posted;
+    int          refused;
+    int          answered;
+    int          stale;
+    realtime     answer_time;
+    realtime     figure_until;
+    real         age;
+    real         oldest;
+    $display("case: counter reads after a long core reset (cycle %0d)", cycle);
+    watchdog_limit += LONG_RESET_ROUNDS * 4000;
+    for (int round = 0; round < LONG_RESET_ROUNDS; round++) begin
+      case (round % 3)
+        0: begin hop = HOP_TOP; addr = REG_REQUESTS; name = "REQUESTS"; end
+        1: begin hop = 1; addr = REG_LOOKUPS; name = "LOOKUPS of sub-bank 0"; end
+        default: begin hop = HOP_DATA; addr = REG_ECC_CORR; name = "ECC_CORRECTED"; end
+      endcase
+      low_cycles = LONG_RESET_CYCLES + 37 * round;
+
+      // Count requests, a tag check and a corrected word
+      line = long_reset_line(round);
+      r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, line, 3'd0, 2'd2, 1'b0, 20'h7500 + round, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      wait_quiet(0, "long reset line");
+      u_array.flip_bit(2'd0, local_of_set(line[10:0]), 3'd0, 72 * (round % 8) + 9);
+      r = make_expect(OP_READ, line, 0, 0, 0, 20'h7500 + round, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      wait_quiet(0, "long reset read");
+      case (round % 3)
+        0: figure = u_mreq.sent - requests_at_reset;
+        1: figure = u_sb.tag_checks[0];
+        default: figure = 1;
+      endcase
+      settle_counters();
+      expect_counter(hop, addr, figure, $sformatf("round %0d: %s before the long reset", round, name));
+
+      // Hold the core reset and read back to back from 100 cycles before the release
+      posted = 0;
+      refused = 0;
+      answered = 0;
+      stale = 0;
+      oldest = 0.0;
+      repeat (round) @(posedge core_clk);
+      fork
+        pulse_core_reset(low_cycles, 0);
+        begin
+          repeat (low_cycles - 100) @(posedge core_clk);
+          while (ids.size() > 0 || (posted < LONG_RESET_READS && answered < LONG_RESET_ANSWERS)) begin
+            if (posted < LONG_RESET_READS && answered < LONG_RESET_ANSWERS) begin
+              ids.push_back(u_ring.post(2'd1, 3'(hop), addr, 16'h0, 16'h0, 0, '0));
+              posted++;
+            end
+            @(posedge ring_clk);
+
+            // Check the answers that are back
+            while (ids.size() > 0 && u_ring.results.exists(ids[0])) begin
+              u_ring.wait_result(ids.pop_front(), frame);
+              if (frame[0]) begin
+                if (answered > 0)
+                  fail($sformatf("cycle %0d: round %0d: %s refused after %0d answers", cycle, round, name, answered));
+                refused++;
+                continue;
+              end
+              answered++;
+              answer_time = u_ring.left_time - real'(RING_LATENCY - hop) * 10.0;
+              figure_until = reset_time + 5.0 * period_ns;
+              age = (answer_time - figure_until) / 10.0;
+              if (frame[17:2] == 16'(figure) && figure != 0) begin
+                stale++;
+                if (age > oldest)
+                  oldest = age;
+                if (age > real'(COUNTER_AGE_LIMIT))
+                  fail($sformatf("cycle %0d: round %0d: %s read %0d, the figure from before a %0d-cycle core reset, in answer %0d after the refusals; that copy is at least %0.1f ring cycles old, over the limit of %0d",
+                                 cycle, round, name, frame[17:2], low_cycles, answered, age, COUNTER_AGE_LIMIT));
+              end else if (frame[17:2] != 16'd0) begin
+                fail($sformatf("cycle %0d: round %0d: %s read %0d after a %0d-cycle core reset, expected %0d or 0",
+                               cycle, round, name, frame[17:2], low_cycles, figure));
+              end
+            end
+          end
+        end
+      join
+      if (refused == 0 || answered == 0)
+        fail($sformatf("cycle %0d: round %0d: %0d of %0d reads refused and %0d answered around a %0d-cycle core reset",
+                       cycle, round, refused, posted, answered, low_cycles));
+      $display("round %0d: %s after a %0d-cycle core reset, %0d refused, %0d answered, %0d with the old figure (oldest %0.1f ring cycles) (cycle %0d)",
+               round, name, low_cycles, refused, answered, stale, oldest, cycle);
+
+      // Let the ring take frames again
+      wait_ready();
+      repeat (400) @(posedge core_clk);
+      set_core_state(0);
+    end
+    check_request_counters("counters after a long core reset");
+    u_sb.check_quiet("counters after a long core reset");
   endtask
 
   // Credits held back by the far ends

@@ -61,6 +61,7 @@ module ring_node
   logic                    stat_request;
   logic                    stat_ack_ring;
   logic                    stat_capture;
+  logic                    stat_fresh;
   logic [16*STAT_REGS-1:0] stat_ring;
   logic                    stat_request_core;
   logic                    stat_ack;
@@ -117,9 +118,9 @@ module ring_node
     end
   end
 
-  // Answer only once the core side holds its configuration
-  assign read_accept = frame_target & frame_read & read_known & core_ready;
-  assign write_strobe = {CFG_REGS{frame_target & frame_write & core_ready}} & write_select & write_legal;
+  // Answer only once the core side holds its configuration and has sent a status word since
+  assign read_accept = frame_target & frame_read & read_known & core_ready & stat_fresh;
+  assign write_strobe = {CFG_REGS{frame_target & frame_write & core_ready & stat_fresh}} & write_select & write_legal;
   assign write_accept = |write_strobe;
 
   // Build the outgoing frame
@@ -272,6 +273,20 @@ module ring_node
       stat_ring <= '0;
     end else if (stat_capture) begin
       stat_ring <= stat_held;
+    end
+  end
+
+  // Refuse frames after a core reset until the status copy is new
+  // A core reset stalls the status handshake, and core_ready can rise a cycle before stat_ring takes the new word.
+  // The flag follows stat_ack_ring rather than stat_capture, because stat_ring takes its word on the first cycle of
+  // every acknowledge, and the extra load on stat_request made synthesis buffer it ahead of its synchronizer.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      stat_fresh <= 1'b0;
+    end else if (!core_ready) begin
+      stat_fresh <= 1'b0;
+    end else if (stat_ack_ring) begin
+      stat_fresh <= 1'b1;
     end
   end
 
