@@ -134,7 +134,7 @@ BUFx2 and its 652.7 ps: the port-buffer step read no slew over its margin on
 that net in any round, and why is not known yet. The worst setup path
 leaves ``u_subbank0/rsp_valid`` 394 ps after the sub-bank's clock pin and
 passes ten levels of the response merge's logic to ``mrsp_flit[11]``. The
-full run on this database is sign-top-9 (SIGNTOP9).
+full run on this database is sign-top-9, which had not ended when this was written.
 
 Flat timing of eco-top-9 (flat-top-9, both corners in three minutes each on
 four threads) misses setup by 119.2 ps at SS (40 endpoints: u_subbank0 and
@@ -173,7 +173,62 @@ high. With the change the bench passes in all three configurations (16 of
 (17 of 20) are caught (``--only`` runs). The layouts of this pass are of the
 RTL before this change, so no level is signed off on the frozen RTL yet.
 
+Port budgets
+------------
+
+The flat timing now measures each port group's outside delays against each
+placement's mean ``core_clk`` arrival, and ``scripts/port_budgets.py`` writes
+them into the partitions' sign-off configurations as ``[[timing.port]]``
+entries, widened to the document's budget (0 to 0.729 ns). From flat-top-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - budget (ns)
+   * - ``tag_subbank``
+     - request inputs
+     - 0.0 to 0.796
+   * - ``tag_subbank``
+     - response outputs
+     - 0.0 to 0.832
+   * - ``tag_subbank``
+     - outputs to the data path
+     - 0.0 to 0.911
+   * - ``tag_subbank``
+     - inputs from the data path
+     - -0.011 to 0.729
+   * - ``tag_subbank``
+     - control inputs
+     - -0.009 to 0.758
+   * - ``data_path``
+     - data-array inputs
+     - -0.002 to 0.729
+   * - ``data_path``
+     - read-response outputs
+     - -0.014 to 0.729
+   * - ``data_path``
+     - command outputs
+     - -0.011 to 0.729
+
+Every other group stays at the document's budget. The partitions' SDCs
+still set 0.729 and 0, so their next sign-off runs fail the sdc check
+(pending rows ``tag_subbank:sdc`` and ``data_path:sdc``). The large figures
+record what the top's paths take today, most of it in the response merge and
+the request dispatch, and those paths are the first to be shortened before
+the partitions are asked to give up time.
+
 Left open
 ---------
 
-LEFTOPEN
+* Setup of the top (-32.3 ps after three rounds), its 7 slew pins, the port
+  buffer ``input4930`` that the port-buffer step missed, and the port
+  registers' spread (9 of 199 over 52.1 ps).
+* Flat timing (-119.2 ps at SS) and core-clock skew across the levels
+  (129.7 ps against 100).
+* The partitions' SDCs against the measured budgets.
+* Every level on the frozen RTL, and a clean ``make signoff``.
+* The survivors on the changed RTL: ``llc_top`` 9, 21, 22, 28, 92, 98, 99,
+  105 and 109; ``tag_subbank`` 5, 8, 90 and 98; ``data_path`` 15, 16, 21, 27,
+  99, 100 and 103.

@@ -28,7 +28,7 @@ on pending rows that its own results had cleared, and stayed open on setup
 (-67.1 ps), on 60 pins over the slew limit and on one port register 1 ps
 outside the spread. The three-round ECO (eco-top-9) took setup to -32.3 ps
 (8 endpoints) and the slew misses to 7 pins (sign-top-9a, timing only; the
-full run sign-top-9 is SIGNTOP9). Flat timing of the slice (flat-top-9) misses
+full run sign-top-9 had not ended when this was written). Flat timing of the slice (flat-top-9) misses
 setup by 119.2 ps at SS, at the sub-banks' request and control inputs, and
 hold by 0.2 ps at FF. Core-clock skew across the levels is 129.7 ps against
 100.
@@ -84,7 +84,9 @@ Open items are listed in `signoff/pending`, in the design review table
 - Flat timing misses setup at the sub-banks' request, control and
   data-path ports (-119.2 ps) and core-clock skew is 129.7 ps against 100.
 - The port budgets measured in flat timing are now in the partitions'
-  sign-off configurations, and their SDCs do not meet them yet (BUDGETS).
+  sign-off configurations, and their SDCs do not meet them yet: the sub-bank's request, response,
+  data-path and control groups need 0.758 to 0.911 ns against 0.729, and both
+  partitions need minimum outside delays of -2 to -14 ps.
 - Every level must be built and signed off again on the frozen RTL; there
   has been no clean `make signoff`.
 
