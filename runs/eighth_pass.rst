@@ -134,7 +134,11 @@ BUFx2 and its 652.7 ps: the port-buffer step read no slew over its margin on
 that net in any round, and why is not known yet. The worst setup path
 leaves ``u_subbank0/rsp_valid`` 394 ps after the sub-bank's clock pin and
 passes ten levels of the response merge's logic to ``mrsp_flit[11]``. The
-full run on this database is sign-top-9, which had not ended when this was written.
+full run on this database (sign-top-9, about 85 minutes, most of it in drc)
+gave the same timing and passed DRC (331 windows), LVS, IR (1.82%), hold
+(+0.8 ps at FF) and levels. Its verdict, SIGNOFF FAIL, came from the stale
+rows ``llc_top:drc``, ``llc_top:levels`` and ``llc_top:record`` alone; it ran
+with ``--record`` and wrote the top's figures into ``runs/signoff.csv``.
 
 Flat timing of eco-top-9 (flat-top-9, both corners in three minutes each on
 four threads) misses setup by 119.2 ps at SS (40 endpoints: u_subbank0 and

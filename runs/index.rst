@@ -545,9 +545,9 @@ from route-3 on from the second, where hold is after repair.
      - GDS after a three-round ECO on top-p7, full sign-off run
      - -32.3
      - -131
-     - not ended
+     - +0.8 (FF)
      - 0
-     - not ended
+     - pass
      - 158,608 (die)
      - 16,453
      - `eighth pass <eighth_pass.rst>`_

@@ -17,6 +17,24 @@ data_path,setup_slack_ns,0.010869
 data_path,synth_cells,41202
 data_path,timed_endpoints,39684
 data_path,wire_length_um,371606
+llc_top,bench_data_in_lines_per_cycle,0.5
+llc_top,bench_data_out_lines_per_cycle,0.5
+llc_top,bench_lookup_latency_cycles,6
+llc_top,bench_lookups_per_cycle,1
+llc_top,bench_refreshes_per_cycle,1
+llc_top,cell_area_um2,2832.53
+llc_top,core_area_um2,156788
+llc_top,die_area_um2,158608
+llc_top,excepted_endpoints,176
+llc_top,exceptions,14
+llc_top,hold_slack_ns,0.000807
+llc_top,max_delays_ns,1.0416
+llc_top,period_ns,1.0416
+llc_top,power_mw,185.818
+llc_top,setup_slack_ns,-0.032285
+llc_top,synth_cells,11449
+llc_top,timed_endpoints,21356
+llc_top,wire_length_um,334485
 tag_subbank,bench_data_in_lines_per_cycle,0.5
 tag_subbank,bench_data_out_lines_per_cycle,0.5
 tag_subbank,bench_lookup_latency_cycles,6

@@ -27,8 +27,10 @@ crossings, the bench, coverage, mutants and the levels check. It failed only
 on pending rows that its own results had cleared, and stayed open on setup
 (-67.1 ps), on 60 pins over the slew limit and on one port register 1 ps
 outside the spread. The three-round ECO (eco-top-9) took setup to -32.3 ps
-(8 endpoints) and the slew misses to 7 pins (sign-top-9a, timing only; the
-full run sign-top-9 had not ended when this was written). Flat timing of the slice (flat-top-9) misses
+(8 endpoints) and the slew misses to 7 pins, and its full run (sign-top-9)
+passed DRC, LVS, IR, hold (+0.8 ps at FF) and levels as well; it failed only
+on the same stale pending rows and on `llc_top:record`, which it filled
+(`runs/signoff.csv`). Flat timing of the slice (flat-top-9) misses
 setup by 119.2 ps at SS, at the sub-banks' request and control inputs, and
 hold by 0.2 ps at FF. Core-clock skew across the levels is 129.7 ps against
 100.
@@ -45,9 +47,9 @@ signed off again. Figures name their runs (records in [runs/](runs/index.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` +10.9 ps; `llc_top` -32.3 ps (8 endpoints; -67.1 ps after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9a (sign-top-8) |
-| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +9.3 ps; `llc_top` +0.8 ps at FF | sign-ts-8, sign-dp-7, sign-top-8 |
-| slew, capacitance | Liberty and SDC limits | `tag_subbank` and `data_path` met; `llc_top` 7 pins over the slew limit at SS (worst the port buffer `input4930` at 652.7 ps) and 1 over the load limit (60 and 2 after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9a (sign-top-8) |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` +10.9 ps; `llc_top` -32.3 ps (8 endpoints; -67.1 ps after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9 (sign-top-8) |
+| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +9.3 ps; `llc_top` +0.8 ps at FF | sign-ts-8, sign-dp-7, sign-top-9 |
+| slew, capacitance | Liberty and SDC limits | `tag_subbank` and `data_path` met; `llc_top` 7 pins over the slew limit at SS (worst the port buffer `input4930` at 652.7 ps) and 1 over the load limit (60 and 2 after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9 (sign-top-8) |
 | lookups per cycle | at least 1.0 | 1.000 | sign-ts-8 and sign-top-8 benches |
 | data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-8 and sign-top-8 benches |
 | data-out lines per cycle | at least 0.5 | 0.500 | sign-ts-8 and sign-top-8 benches |
@@ -64,9 +66,9 @@ signed off again. Figures name their runs (records in [runs/](runs/index.rst)).
 | layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
 | scan chains | every flop on a chain, shift passes | `tag_subbank` and `data_path` shift passes on the routed netlists of ts-p5 and dp-p5 | check_scan_shift |
 | static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.57% / 0.38%, `data_path` 0.47% / 0.50%; top 1.82% (12.7 mV, each sub-bank at 32.7 mW); sums 2.39% / 2.24% | sign-ts-8, sign-dp-7, sign-top-8, check_ir_shares |
-| core clock skew across levels | at most 100 ps | 129.7 ps at SS, 126.4 ps at FF; the top's port registers spread 55.1 ps against 52.1 (9 of 199 over; 53.1 ps, 1 over, after the two-round ECO) | flat-top-9, sign-top-9a (sign-top-8) |
+| core clock skew across levels | at most 100 ps | 129.7 ps at SS, 126.4 ps at FF; the top's port registers spread 55.1 ps against 52.1 (9 of 199 over; 53.1 ps, 1 over, after the two-round ECO) | flat-top-9, sign-top-9 (sign-top-8) |
 | flat timing with parasitics | SS and FF | setup -119.2 ps at SS (40 endpoints), hold -1.9 ps at SS and -0.2 ps at FF | flat-top-9 |
-| DRC, LVS | no class beyond a stock block's | every level passes (the top on 331 of its 1,653 windows, the deck's sample) | sign-ts-8, sign-dp-7, sign-top-8 |
+| DRC, LVS | no class beyond a stock block's | every level passes (the top on 331 of its 1,653 windows, the deck's sample) | sign-ts-8, sign-dp-7, sign-top-9 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
@@ -76,7 +78,7 @@ path is about twice its estimate (see [the first synthesis](runs/first_synthesis
 Open items are listed in `signoff/pending`, in the design review table
 (`doc/design_review.rst`) and in the run records.
 
-- The top misses setup by 32.3 ps at SS (sign-top-9a), on paths from the
+- The top misses setup by 32.3 ps at SS (sign-top-9), on paths from the
   sub-banks' `rsp_valid` through the response merge to the `mrsp` port
   registers, and 7 pins are over the slew limit, the worst at the port
   buffer `input4930`, which the ECO's port-buffer step did not upsize.
