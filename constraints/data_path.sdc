@@ -59,48 +59,52 @@ set outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 set core_budget [expr {0.70 * $core_period}]
 set ring_budget [expr {0.70 * $ring_period}]
+# The shortest outside delay of a core-clock port: the flat timing of the slice
+# (run flat-top-9) measured minimum outside delays down to -14 ps at the
+# partitions' ports, so every core-clock port is held to -20 ps
+set core_min -20.0
 
 # core_clk: data-array port
 set_input_delay {*}$outside -max $core_budget $data_array_inputs
-set_input_delay {*}$outside -min 0 $data_array_inputs
+set_input_delay {*}$outside -min $core_min $data_array_inputs
 set_output_delay {*}$outside -max $core_budget $data_array_outputs
-set_output_delay {*}$outside -min 0 $data_array_outputs
+set_output_delay {*}$outside -min $core_min $data_array_outputs
 
 # core_clk: mesh write data and line buffers
 set_input_delay {*}$outside -max $core_budget $data_in_inputs
-set_input_delay {*}$outside -min 0 $data_in_inputs
+set_input_delay {*}$outside -min $core_min $data_in_inputs
 set_output_delay {*}$outside -max $core_budget $data_in_outputs
-set_output_delay {*}$outside -min 0 $data_in_outputs
+set_output_delay {*}$outside -min $core_min $data_in_outputs
 
 # core_clk: mesh read data and read responses
 set_input_delay {*}$outside -max $core_budget $data_out_inputs
-set_input_delay {*}$outside -min 0 $data_out_inputs
+set_input_delay {*}$outside -min $core_min $data_out_inputs
 set_output_delay {*}$outside -max $core_budget $data_out_outputs
-set_output_delay {*}$outside -min 0 $data_out_outputs
+set_output_delay {*}$outside -min $core_min $data_out_outputs
 
 # core_clk: writeback announcements
 set_input_delay {*}$outside -max $core_budget $memory_inputs
-set_input_delay {*}$outside -min 0 $memory_inputs
+set_input_delay {*}$outside -min $core_min $memory_inputs
 set_output_delay {*}$outside -max $core_budget $memory_outputs
-set_output_delay {*}$outside -min 0 $memory_outputs
+set_output_delay {*}$outside -min $core_min $memory_outputs
 
 # core_clk: reset
 set_input_delay {*}$outside -max $core_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $core_min $control_inputs
 
 # core_clk: demand and sweep commands of the four sub-banks
 set_input_delay {*}$outside -max $core_budget $command_inputs
-set_input_delay {*}$outside -min 0 $command_inputs
+set_input_delay {*}$outside -min $core_min $command_inputs
 set_output_delay {*}$outside -max $core_budget $command_outputs
-set_output_delay {*}$outside -min 0 $command_outputs
+set_output_delay {*}$outside -min $core_min $command_outputs
 
 # core_clk: scan enable and core chains
 set_input_delay {*}$outside -max [expr {0.10 * $core_period}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $core_min [get_ports scan_en]
 set_input_delay {*}$outside -max $core_budget $scan_core_inputs
-set_input_delay {*}$outside -min 0 $scan_core_inputs
+set_input_delay {*}$outside -min $core_min $scan_core_inputs
 set_output_delay {*}$outside -max $core_budget $scan_core_outputs
-set_output_delay {*}$outside -min 0 $scan_core_outputs
+set_output_delay {*}$outside -min $core_min $scan_core_outputs
 
 # ring_clk: register ring and ring chain
 set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs

@@ -57,42 +57,46 @@ set outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 set core_budget [expr {0.70 * $core_period}]
 set ring_budget [expr {0.70 * $ring_period}]
+# The shortest outside delay of a core-clock port: the flat timing of the slice
+# (run flat-top-9) measured minimum outside delays down to -14 ps at the
+# partitions' ports, so every core-clock port is held to -20 ps
+set core_min -20.0
 
 # core_clk: request from the top
 set_input_delay {*}$outside -max $core_budget $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
+set_input_delay {*}$outside -min $core_min $request_inputs
 set_output_delay {*}$outside -max $core_budget $request_outputs
-set_output_delay {*}$outside -min 0 $request_outputs
+set_output_delay {*}$outside -min $core_min $request_outputs
 
 # core_clk: response to the merge
 set_output_delay {*}$outside -max $core_budget $response_outputs
-set_output_delay {*}$outside -min 0 $response_outputs
+set_output_delay {*}$outside -min $core_min $response_outputs
 
 # core_clk: reset, configuration and phase
 set_input_delay {*}$outside -max $core_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $core_min $control_inputs
 set_output_delay {*}$outside -max $core_budget $control_outputs
-set_output_delay {*}$outside -min 0 $control_outputs
+set_output_delay {*}$outside -min $core_min $control_outputs
 
 # core_clk: demand commands
 set_input_delay {*}$outside -max $core_budget $demand_inputs
-set_input_delay {*}$outside -min 0 $demand_inputs
+set_input_delay {*}$outside -min $core_min $demand_inputs
 set_output_delay {*}$outside -max $core_budget $demand_outputs
-set_output_delay {*}$outside -min 0 $demand_outputs
+set_output_delay {*}$outside -min $core_min $demand_outputs
 
 # core_clk: sweep commands
 set_input_delay {*}$outside -max $core_budget $sweep_inputs
-set_input_delay {*}$outside -min 0 $sweep_inputs
+set_input_delay {*}$outside -min $core_min $sweep_inputs
 set_output_delay {*}$outside -max $core_budget $sweep_outputs
-set_output_delay {*}$outside -min 0 $sweep_outputs
+set_output_delay {*}$outside -min $core_min $sweep_outputs
 
 # core_clk: scan enable and core chains
 set_input_delay {*}$outside -max [expr {0.10 * $core_period}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $core_min [get_ports scan_en]
 set_input_delay {*}$outside -max $core_budget $scan_core_inputs
-set_input_delay {*}$outside -min 0 $scan_core_inputs
+set_input_delay {*}$outside -min $core_min $scan_core_inputs
 set_output_delay {*}$outside -max $core_budget $scan_core_outputs
-set_output_delay {*}$outside -min 0 $scan_core_outputs
+set_output_delay {*}$outside -min $core_min $scan_core_outputs
 
 # ring_clk: register ring and ring chain
 set_input_delay {*}$ring_outside -max $ring_budget $ring_inputs

@@ -197,7 +197,9 @@ one set of budgets, because no sub-bank bus carries a repeater flop.
      - 7000 ps (70% of 10000)
      - 2970 ps
 
-Minimum delays are 0 on every port, inputs are driven by
+Minimum delays are -20 ps on every core-clock port of the partitions in
+``func`` (the flat timing of run flat-top-9 measured minimum outside delays
+down to -14 ps there) and 0 on every other port; inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF (a top-level buffer and about
 50 um of M6).
 
