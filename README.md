@@ -87,8 +87,9 @@ Open items are listed in `signoff/pending`, in the design review table
   data-path ports (-119.2 ps) and core-clock skew is 129.7 ps against 100.
 - The port budgets measured in flat timing are now in the partitions'
   sign-off configurations, and their SDCs do not meet them yet: the sub-bank's request, response,
-  data-path and control groups need 0.758 to 0.911 ns against 0.729, and both
-  partitions need minimum outside delays of -2 to -14 ps.
+  data-path and control groups need 0.758 to 0.911 ns against 0.729. The
+  minimum outside delays of -2 to -14 ps that both partitions need are now
+  in their SDCs (-20 ps at every core-clock port).
 - Every level must be built and signed off again on the frozen RTL; there
   has been no clean `make signoff`.
 
