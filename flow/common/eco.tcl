@@ -87,7 +87,9 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
   # Keep 10 ps in hand at each end, since the sign-off tool extracts the new wires afresh
-  repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+  # Keep every buffer: a removed buffer merges two routed nets, whose wire then misses a pin,
+  # and the incremental global router stopped on it (GRT-0703 on the sub-bank, ninth pass)
+  repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 
   # Legalize only the new and resized cells: every other placed cell is locked meanwhile
   # Left free, the legalizer shifted neighbours of the top's 441 new cells, and their nets
