@@ -97,7 +97,11 @@ export ECO_EDIT_TCL = $(LEVEL_DIR)/eco_edits.tcl
 # so a partition balanced at SS is late at FF: on sign-top-5a the data path sat 58 ps after
 # the top's registers at SS and missed hold by 85.4 ps at FF on its inputs from top ports,
 # while its outputs to top ports had 155 ps of hold slack at FF.
-export PARTITION_CLOCK_LEAD = tag_subbank 40 data_path 100
+# The data path's lead was 100 ps, and in flat timing of eco-top-9 its registers were the
+# earliest of the slice (781.0 ps, the latest 910.7): core-clock skew across the levels was
+# 129.7 ps against 100. Half the lead, since the data path's SDC now holds its core-clock
+# inputs against arrivals 20 ps before its registers' mean clock.
+export PARTITION_CLOCK_LEAD = tag_subbank 40 data_path 50
 
 # Finishing
 # Stream each partition's own routed layout into the top's GDS, with the SRAM cells empty
