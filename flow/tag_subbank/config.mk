@@ -14,3 +14,6 @@ export FLOORPLAN_BAND = 0
 # while the placer's estimate counts the tiles over the macros as overflowed and
 # inflated the cells by 13%.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# ECO
+export ECO_EDIT_TCL = $(COMMON_DIR)/scan_port_hold.tcl
