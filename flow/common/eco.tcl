@@ -32,13 +32,19 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
 # round extracts the new wires and repairs again.
 set eco_rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 2}]
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   if { $round > 1 } {
-    # Extract the wires of the round before, as the final report does
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set eco_spef $::env(RESULTS_DIR)/6_eco_round.spef
-    write_spef $eco_spef
+    # Extract the wires of the round before in a session of its own
+    # extract_parasitics rewrites the wires of the database that it runs on, and read back
+    # they broke the design rules everywhere: the sub-bank's last round routed nothing after
+    # it, and sign-off's routing check found 7,512 M2 minimum-area and 1,414 M3 corner
+    # spacing violations (ninth pass). The final report also writes its database first.
+    set ::env(ECO_EXTRACT_ODB) $::env(RESULTS_DIR)/6_eco_round.odb
+    set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/6_eco_round.spef
+    write_db $::env(ECO_EXTRACT_ODB)
+    exec $::env(OPENROAD_EXE) -no_splash -threads $::env(NUM_CORES) -exit $::env(COMMON_DIR)/eco_extract.tcl \
+      >@ stdout 2>@ stderr
+    set eco_spef $::env(ECO_EXTRACT_SPEF)
     eco_read_spef $eco_spef
     set slew_misses [sta::max_slew_violation_count]
     set cap_misses [sta::max_capacitance_violation_count]
