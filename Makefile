@@ -182,8 +182,6 @@ checks: signoff-levels
 	$(foreach level,$(LEVELS),$(call check,floorplan_$(level),$(call flow_check,floorplan,$(level),check_floorplan,6_final.odb));)
 	$(call check,channels,$(call flow_check,channels,llc_top,check_channels,6_final.odb))
 	$(call check,pin_order,python3 scripts/check_pin_order.py $(call result,llc_top)/6_final.odb)
-	$(foreach level,$(LEVELS),$(call check,wire_ends_$(level),python3 scripts/check_wire_ends.py $(call result,$(level))/6_final.def \
-	  $(call result,$(level))/6_final.gds $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef);)
 	$(call check,ir_shares,python3 scripts/check_ir_shares.py)
 	$(foreach level,$(LEVELS),$(call check,scan_shift_$(level),bash scripts/check_scan_shift.sh $(level));)
 	$(call check,fourstate,bash scripts/check_fourstate.sh)

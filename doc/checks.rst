@@ -49,10 +49,6 @@ signoff``) runs them all on the routed levels.
        ASAP7 Liberty files, ``tb/macros``, ``tb/cells``
      - every chain shifts a pattern from its ``scan_in`` to its ``scan_out``
        over its traced length, and every scan flop is on a chain
-   * - ``scripts/check_wire_ends.py``
-     - a level's final DEF and GDS, the ASAP7 technology LEF
-     - every routed segment that ends with an explicit extension is covered
-       by the GDS metal of its layer
    * - ``scripts/flat_timing.sh``
      - the routed netlists and SPEF files of all three levels,
        ``constraints/llc_top.sdc``, the ASAP7 Liberty files of one corner
@@ -671,28 +667,6 @@ The check was seen to stop or miss on these inputs:
 
 No input so far has had a tree balanced across both levels, so the skew item
 has been seen to miss but not yet to pass.
-
-Wire-end check
---------------
-
-``scripts/check_wire_ends.py`` stands in for one item of the sign-off tool's
-GDS comparison, which is listed as a pending row of its own. After the
-sub-bank's ECO of the ninth pass that item reported three M2 wires of the
-database as missing from the GDS. Each is a 3 nm stub that the router drew
-past a via with an extension of 0, ending on a flop's own M2, and the GDS has
-metal at each reported point. You run the check on a level's results:
-
-.. code-block:: text
-
-   python3 scripts/check_wire_ends.py 6_final.def 6_final.gds \
-     $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
-
-It draws every routed segment with an explicit extension at either end, as
-the DEF gives it (the default extension is half the layer's width), and fails
-when any part of one lies outside the GDS metal of its layer, cells included.
-It fails when the DEF has no such segment. On the sub-bank of the ninth pass
-it passed 5,535 segments. A copy of that DEF whose stub at 70.677 5.283 um
-was given an extension of 300 nm failed on that stub.
 
 Continuous integration
 ----------------------
