@@ -562,6 +562,39 @@ from route-3 on from the second, where hold is after repair.
      -
      - 162,450
      - `eighth pass <eighth_pass.rst>`_
+   * - ts-p7 (sign-ts-10)
+     - ``tag_subbank``
+     - frozen RTL, GDS after the fixed ECO, sign-off run unfinished at the landing
+     - +10.0
+     - 0
+     - +0.4 (FF)
+     - 0
+     - not run
+     - 3,408 + 6,742
+     - 24,471
+     - `ninth pass <ninth_pass.rst>`_
+   * - dp-p7 (sign-dp-8)
+     - ``data_path``
+     - frozen RTL, GDS after an ECO with in-session extraction, sign-off run unfinished at the landing
+     - +10.1
+     - 0
+     - -2.5 (FF)
+     - 0
+     - not run
+     - 7,299 + 1,873
+     - 50,170
+     - `ninth pass <ninth_pass.rst>`_
+   * - top-p9
+     - ``llc_top``
+     - clock tree on the first ECO's views, stopped at routing
+     - +143.9 (flow, placed)
+     - 0
+     - -16.8 (flow, placed)
+     -
+     -
+     - 158,608 (die)
+     -
+     - `ninth pass <ninth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -17,8 +17,9 @@ them and east of the data path. Its clock tree is in
 [doc/images](doc/images/llc_top_clocks_topeco9.png); the routed data path (run
 dp-exp-2) and sub-bank (run eco-1) of earlier passes are there too.*
 
-The design is not signed off. Both partitions end their full sign-off runs in
-**SIGNOFF PASS** (sign-ts-8 and sign-dp-7). In the eighth pass (record in
+The design is not signed off. Both partitions ended their full sign-off runs
+of the eighth pass, on the RTL before the freeze, in **SIGNOFF PASS**
+(sign-ts-8 and sign-dp-7). In the eighth pass (record in
 [runs/eighth_pass.rst](runs/eighth_pass.rst)) the top's ECO was finished: it
 now routes clean in three rounds. The top's first full sign-off run
 (sign-top-8, after a two-round ECO) passed DRC, LVS, static IR (1.82% VDD,
@@ -35,20 +36,31 @@ setup by 119.2 ps at SS, at the sub-banks' request and control inputs, and
 hold by 0.2 ps at FF. Core-clock skew across the levels is 129.7 ps against
 100.
 
-The ring node was changed after these runs. After a long core reset it
+In the ninth pass (record in [runs/ninth_pass.rst](runs/ninth_pass.rst))
+both partitions were built again on the frozen RTL. The sub-bank's run
+(sign-ts-10) passed every check that had finished at the landing, timing,
+routing and LVS among them. The data path's run (sign-dp-8) met setup and
+missed hold by 2.5 ps at FF at one input port. On the way, two faults of the
+ECO were found and fixed: its in-session extraction rewrote the routed
+wires (thousands of design-rule violations when no routing followed it), and
+its timing repair removed buffers that the incremental router could not
+follow. The top was placed with a smaller clock lead for the data path and
+was not routed.
+
+The ring node was changed after the eighth pass's runs. After a long core reset it
 answered the first counter read with the copy from before the reset, 43 to
 63 ring cycles old against the interface's 16 (a new bench case). It now
 refuses frames until a status word loaded after the release has arrived.
 **RTL freeze is declared with this change** (see [RTL freeze](#rtl-freeze)).
-The layouts above are of the RTL before it, so every level must be built and
-signed off again. Figures name their runs (records in [runs/](runs/index.rst)).
+The top's layout above is of the RTL before it, so the top must be built
+and signed off again. Figures name their runs (records in [runs/](runs/index.rst)).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +11.1 ps; `data_path` +10.9 ps; `llc_top` -32.3 ps (8 endpoints; -67.1 ps after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9 (sign-top-8) |
-| hold, every corner | met | `tag_subbank` +8.1 ps; `data_path` +9.3 ps; `llc_top` +0.8 ps at FF | sign-ts-8, sign-dp-7, sign-top-9 |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | frozen RTL: `tag_subbank` +10.0 ps, `data_path` +10.1 ps (sign-ts-10, sign-dp-8); before it: `tag_subbank` +11.1 ps; `data_path` +10.9 ps; `llc_top` -32.3 ps (8 endpoints; -67.1 ps after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9 (sign-top-8) |
+| hold, every corner | met | frozen RTL: `tag_subbank` +0.4 ps at FF, `data_path` -2.5 ps at FF (one input port; sign-ts-10, sign-dp-8); before it: `tag_subbank` +8.1 ps; `data_path` +9.3 ps; `llc_top` +0.8 ps at FF | sign-ts-8, sign-dp-7, sign-top-9 |
 | slew, capacitance | Liberty and SDC limits | `tag_subbank` and `data_path` met; `llc_top` 7 pins over the slew limit at SS (worst the port buffer `input4930` at 652.7 ps) and 1 over the load limit (60 and 2 after the two-round ECO) | sign-ts-8, sign-dp-7, sign-top-9 (sign-top-8) |
 | lookups per cycle | at least 1.0 | 1.000 | sign-ts-8 and sign-top-8 benches |
 | data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-8 and sign-top-8 benches |
@@ -57,8 +69,8 @@ signed off again. Figures name their runs (records in [runs/](runs/index.rst)).
 | lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); in flat timing u_subbank0 misses its lookup request setup at SS by 89.9 ps and its response by 12.5 ps, u_subbank1 its request by 22.1 ps | sign-ts-8 bench, flat-top-9 |
 | coverage | 90% of lines and branches | `llc_top` 99.74% / 99.68%, `tag_subbank` 99.32% / 99.16%, `data_path` 100% / 100% (on the changed ring node, --only runs); every level passed its full run before the change | ring-node change, sign-top-8, sign-ts-8, sign-dp-7 |
 | mutants caught | 26 of 30, 14 of 20 in control | `llc_top` 26 of 30, 15 of 20 control; `tag_subbank` 28 of 30, 18 of 20; `data_path` 26 of 30, 17 of 20 (on the changed ring node) | ring-node change |
-| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,415 / 48,297 / 16,453 routed | ts-p6, dp-p6, eco-top-9 |
-| SLVT share | at most 32% | 22.4% / 22.5% / 11.7% | the flow's cell reports of ts-p6, dp-p6, eco-top-9 |
+| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,471 / 50,170 / 16,453 routed | ts-p7, dp-p7, eco-top-9 |
+| SLVT share | at most 32% | 20.8% / 22.5% / 11.7% | the flow's cell reports of ts-p7, dp-p7, eco-top-9 |
 | partition utilization | 53% at the start | 53% outline (52.99% data path) | floorplan check |
 | plain channels | at most 12 um | 10.962 um | top-fp-2 |
 | outline | 2:1 | 563.22 x 281.61 um, 158,608 um2, fixed (the floorplan stops on another die) | top-fp-2 |
@@ -90,8 +102,10 @@ Open items are listed in `signoff/pending`, in the design review table
   data-path and control groups need 0.758 to 0.911 ns against 0.729. The
   minimum outside delays of -2 to -14 ps that both partitions need are now
   in their SDCs (-20 ps at every core-clock port).
-- Every level must be built and signed off again on the frozen RTL; there
-  has been no clean `make signoff`.
+- The data path misses hold by 2.5 ps at FF at `da_rdata[31]` (sign-dp-8),
+  and its ECO must run again with the fixed extraction.
+- The top must be built and signed off again on the frozen RTL; there has
+  been no clean `make signoff`.
 
 ## RTL freeze
 
