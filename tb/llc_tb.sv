@@ -1039,8 +1039,8 @@ module llc_tb;
   endtask
 
   // Lines of the ticket cases, from an empty slice: a dirty line of count 0 in set 100 of sub-bank 2 and in sets 200
-  // and 300 of sub-bank 1 for the pass of phase 0, one in set 20 of sub-bank 1 for the pass of phase 1, and clean
-  // lines in sets 400 to 409 of sub-bank 1 to read
+  // and 300 of sub-bank 1 for the pass of phase 0, one in set 20 of sub-bank 1 for the pass of phase 1, ones in sets
+  // 30 and 400 of sub-bank 3 for the pass of phase 2, and clean lines in sets 400 to 409 of sub-bank 1 to read
   function automatic logic [39:0] ticket_line(input int bank, input int local_set);
     return make_line(29'h1F00 + 29'(bank), set_of_local(2'(bank), 9'(local_set)));
   endfunction
@@ -1077,7 +1077,7 @@ module llc_tb;
     int       txid;
     int       reads;
     $display("case: writeback ticket rotation (cycle %0d)", cycle);
-    watchdog_limit = cycle + 40000;
+    watchdog_limit = cycle + 50000;
 
     // Start from an empty slice
     pulse_core_reset(20, 0);
@@ -1102,6 +1102,13 @@ module llc_tb;
     for (int i = 0; i < 10; i++)
       fill_ticket_line(1, 400 + i, 0);
     wait_quiet(0, "queued read lines");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
+    wait_phase(2, 2000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(3, 30, 1);
+    fill_ticket_line(3, 400, 1);
+    wait_quiet(0, "sub-bank 3 writeback lines");
     ring_write(HOP_TOP, REG_N_DIRTY, 2);
 
     // Check the writebacks of the pass of phase 0
@@ -1128,7 +1135,50 @@ module llc_tb;
     withhold(LINK_MDOUT, 0);
     wait_quiet(0, "reads queued ahead of a writeback");
     expect_written_back(1, 20, "reads queued ahead of a writeback");
+    second_queued_writeback();
     u_sb.check_quiet("ticket rotation");
+  endtask
+
+  // The pass of phase 2 writes back the line in set 30 of sub-bank 3 and then the one in set 400, the second
+  // writeback of the sub-bank since the reset and so the second entry of its list of queued writebacks. Reads of
+  // sub-bank 1 take every slot of bank group 1 from before the visit of set 400 on, so that writeback waits in the
+  // sweep queue, and a LOOKUP of its line must still report it dirty.
+  task automatic second_queued_writeback();
+    request_t r;
+    int       txid;
+    int       probe_txid;
+    int       reads;
+    bit       probe_sent;
+    longint   start;
+    $display("case: second queued writeback of sub-bank 3 (cycle %0d)", cycle);
+    wait_phase(6, 150);
+    start = phase_start[6];
+    if (u_sb.writebacks[3] != 1)
+      fail($sformatf("cycle %0d: sub-bank 3 announced %0d writebacks before the reads, expected 1", cycle,
+                     u_sb.writebacks[3]));
+
+    // Read while the pass reaches set 400, and look up its line once the visit has queued the writeback
+    probe_sent = 0;
+    probe_txid = -1;
+    reads = 0;
+    while (!probe_sent || u_sb.txid_busy(probe_txid)) begin
+      r = make_expect(OP_READ, ticket_line(1, 400 + reads % 10), 0, 0, 0, ticket_id(1, 400 + reads % 10),
+                      RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      reads++;
+      if (!probe_sent && cycle >= start + 1000) begin
+        r = make_expect(OP_LOOKUP, ticket_line(3, 400), 0, 0, 0, 0, RSP_HIT, 3'd0, 2'd3, 1'b1, '0);
+        issue(r, F_NO_GAP, probe_txid);
+        probe_sent = 1;
+      end
+    end
+    $display("LOOKUP of the line in set 400 answered at cycle %0d, after %0d reads of sub-bank 1", cycle, reads);
+    if (u_sb.writebacks[3] != 1)
+      fail($sformatf("cycle %0d: the writeback of set 400 left the sweep queue before its LOOKUP was answered",
+                     cycle));
+    wait_quiet(0, "second queued writeback");
+    expect_written_back(3, 30, "second queued writeback");
+    expect_written_back(3, 400, "second queued writeback");
   endtask
 
   // Requests checked by the shadow model
