@@ -1588,13 +1588,15 @@ module llc_tb;
     $display("%0d lines of phase 3 filled in sub-bank 3 (cycle %0d)", lines.size(), cycle);
   endtask
 
-  // Pending command on an upper way: a clean line of count 0 and phase 3 in way 0 of a set of sub-bank 0, and the
-  // line of way 4 read while the pass of phase 3 in the next interval visits the set. The pass must drop way 0,
-  // because only way 4 has a demand command waiting.
+  // Pending command on an upper way: a clean line of count 0 and phase 3 in way 0 of a set of sub-banks 0 and 2,
+  // and the line of way 4 read while the pass of phase 3 in the next interval visits the set. The pass must drop
+  // way 0, because only way 4 has demand commands waiting: in each sub-bank a read that waits for an outgoing buffer
+  // and seven writes behind it, one in every entry of its pending table.
   localparam int UPPER_SET = 6;
+  localparam int PENDING_ENTRIES = 8;
 
-  function automatic logic [39:0] upper_line(input int way);
-    return make_line(29'h1D00 + 29'(way), set_of_local(2'd0, 9'(UPPER_SET)));
+  function automatic logic [39:0] upper_line(input int bank, input int way);
+    return make_line(29'h1D00 + 29'(way), set_of_local(2'(bank), 9'(UPPER_SET)));
   endfunction
 
   // Fill ways 0 to 4 of the set late in phase 3, after the pass of phase 3 has visited it, with M_CLEAN 0
@@ -1603,12 +1605,14 @@ module llc_tb;
     $display("case: pending upper way lines (cycle %0d)", cycle);
     ring_write(HOP_TOP, REG_M_CLEAN, 0);
     repeat (300) @(posedge core_clk);
-    shadow_request(OP_SETSTATE, preload_line(0, UPPER_SET), 0, F_HOLD, txid);
-    for (int w = 0; w < 5; w++) begin
-      install_line(upper_line(w), 2'd1, 1'b0);
-      if (u_sb.shadow[longint'(upper_line(w))].way != 3'(w))
-        fail($sformatf("cycle %0d: line %h filled into way %0d, expected way %0d", cycle, upper_line(w),
-                       u_sb.shadow[longint'(upper_line(w))].way, w));
+    for (int bank = 0; bank < 4; bank += 2) begin
+      shadow_request(OP_SETSTATE, preload_line(bank, UPPER_SET), 0, F_HOLD, txid);
+      for (int w = 0; w < 5; w++) begin
+        install_line(upper_line(bank, w), 2'd1, 1'b0);
+        if (u_sb.shadow[longint'(upper_line(bank, w))].way != 3'(w))
+          fail($sformatf("cycle %0d: line %h filled into way %0d, expected way %0d", cycle, upper_line(bank, w),
+                         u_sb.shadow[longint'(upper_line(bank, w))].way, w));
+      end
     end
     if (phase_start.size() != 8)
       fail($sformatf("cycle %0d: the lines of the pending upper way case were filled after phase 7", cycle));
@@ -1616,7 +1620,9 @@ module llc_tb;
     repeat (300) @(posedge core_clk);
   endtask
 
-  // Read the way 4 line with mdout held until a read waits in the demand queue, across the visit of the set
+  // Read the way 4 line with mdout held until a read waits in the demand queue, across the visit of the set. Then
+  // queue writes of the line behind it, and a read and writes of the line of sub-bank 2, which fill both demand
+  // queues. Writes hold no merge slot while they wait, which leaves the slots to the LOOKUP probes of sub-bank 3.
   task automatic hold_upper_line();
     int     txid;
     int     blocked;
@@ -1630,7 +1636,7 @@ module llc_tb;
     withhold(LINK_MDOUT, 1);
     blocked = 0;
     for (int i = 0; i < 60 && !blocked; i++) begin
-      shadow_request(OP_READ, upper_line(4), 0, 0, txid);
+      shadow_request(OP_READ, upper_line(0, 4), 0, 0, txid);
       repeat (6) @(posedge core_clk);
       repeat (40) begin
         if (!u_sb.txid_busy(txid))
@@ -1641,6 +1647,11 @@ module llc_tb;
     end
     if (!blocked)
       fail($sformatf("cycle %0d: reads of the way 4 line never blocked with mdout credits held", cycle));
+    for (int i = 1; i < PENDING_ENTRIES; i++)
+      shadow_request(OP_WRITE, upper_line(0, 4), 0, 0, txid);
+    shadow_request(OP_READ, upper_line(2, 4), 0, 0, txid);
+    for (int i = 1; i < PENDING_ENTRIES; i++)
+      shadow_request(OP_WRITE, upper_line(2, 4), 0, 0, txid);
     if (cycle >= start - 100)
       fail($sformatf("cycle %0d: the way 4 line was not waiting before the pass of phase 3 started", cycle));
 
@@ -1652,9 +1663,11 @@ module llc_tb;
   task automatic check_lower_drop();
     request_t r;
     int       txid;
-    r = make_expect(OP_READ, upper_line(0), 0, 0, 0, 0, RSP_READ_MISS, 3'd0, 2'd0, 1'b0, '0);
-    issue(r, F_HOLD, txid);
-    shadow_request(OP_READ, upper_line(4), 0, F_HOLD, txid);
+    for (int bank = 0; bank < 4; bank += 2) begin
+      r = make_expect(OP_READ, upper_line(bank, 0), 0, 0, 0, 0, RSP_READ_MISS, 3'd0, 2'd0, 1'b0, '0);
+      issue(r, F_HOLD, txid);
+      shadow_request(OP_READ, upper_line(bank, 4), 0, F_HOLD, txid);
+    end
     wait_quiet(0, "pending upper way");
   endtask
 
