@@ -1527,6 +1527,7 @@ module llc_tb;
     u_sb.check_quiet("decay");
     check_request_counters("end");
     queued_writeback_case();
+    install_hit_line();
     hold_upper_line();
 
     // The pass of phase 3 in sub-bank 3 holds 1,908 lines against a base 31,616 cycles old, so it is not urgent.
@@ -1539,6 +1540,7 @@ module llc_tb;
 
     // Lines of phase 0 in sub-bank 0, looked up ahead of the next pass of phase 0
     fill_lookup_lines();
+    repeat_hits();
     urgent_lookup_case();
     u_sb.check_quiet("urgent pass");
     check_request_counters("urgent pass");
@@ -1933,6 +1935,47 @@ module llc_tb;
     install_line(held_line(), 2'd3, 1'b1);
     shadow_request(OP_READ, held_line(), 0, F_HOLD, txid);
     wait_quiet(0, "queued writeback");
+  endtask
+
+  // Line counts under repeated hits: a LOOKUP hit leaves its line valid and in its phase, so it must leave the count
+  // of the deadline rule alone. One line of phase 2 in sub-bank 1 takes 4,600 hits, which would put W of the next
+  // pass of phase 2 at 4,600 if a hit counted as a new line, and make the sweep urgent at once against a base
+  // 31,616 cycles old. LOOKUPs of the line in every cycle across the start of that pass must then be answered in
+  // six cycles.
+  localparam int REPEATED_HITS = 4600;
+  localparam int HIT_PROBES = 300;
+
+  function automatic logic [39:0] hit_line();
+    return make_line(29'h1E80, set_of_local(2'd1, 9'(200)));
+  endfunction
+
+  // Fill the line in phase 10, after the pass of phase 2 has visited its set
+  task automatic install_hit_line();
+    $display("case: line of repeated hits (cycle %0d)", cycle);
+    if (phase_start.size() != 11)
+      fail($sformatf("cycle %0d: the line of repeated hits is filled outside phase 10", cycle));
+    install_line(hit_line(), 2'd2, 1'b0);
+  endtask
+
+  task automatic repeat_hits();
+    int     txid;
+    longint start;
+    $display("case: repeated hits of one line (cycle %0d)", cycle);
+    for (int i = 0; i < REPEATED_HITS; i++)
+      shadow_request(OP_LOOKUP, hit_line(), 0, F_NO_GAP, txid);
+    wait_quiet(0, "repeated hits");
+    if (phase_start.size() > 14)
+      fail($sformatf("cycle %0d: the repeated hits ended after phase 14 started", cycle));
+    while (phase_start.size() < 14)
+      @(posedge core_clk);
+    start = next_boundary;
+    while (cycle < start - 20)
+      @(posedge core_clk);
+    for (int i = 0; i < HIT_PROBES; i++)
+      shadow_request(OP_LOOKUP, hit_line(), 0, F_NO_GAP | F_PROBE, txid);
+    wait_quiet(0, "hit probes");
+    $display("repeated hits: %0d LOOKUPs of sub-bank 1 across the start of the pass of phase 2 at cycle %0d, slowest %0d cycles",
+             HIT_PROBES, start, u_sb.latency_max_bank[1]);
   endtask
 
   // Deadline rule under LOOKUPs: clean lines of phase 0 in way 0 of most sets of sub-bank 0 and in way 1 of half of
