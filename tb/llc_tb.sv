@@ -2701,6 +2701,35 @@ module llc_tb;
     check_request_counters("many mrsp credits");
     u_sb.check_quiet("credits");
     full_demand_queue_case();
+    wide_tag_queue_case();
+  endtask
+
+  // SETSTATEs and LOOKUPs of one line, back to back: each SETSTATE writes the tag row, which holds the next request
+  // of its set for three cycles, so the request queue of sub-bank 0 fills and every request passes through its
+  // entries. The line's tag sets every bit, which every entry must keep.
+  localparam int WIDE_TAG_PAIRS = 24;
+
+  function automatic logic [39:0] wide_tag_line();
+    return make_line(29'h1FFFFFFF, set_of_local(2'd0, 9'(220)));
+  endfunction
+
+  task automatic wide_tag_queue_case();
+    request_t r;
+    int       txid;
+    $display("case: tag with every bit set through the request queue (cycle %0d)", cycle);
+    r = make_expect(OP_LOOKUP, wide_tag_line(), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    issue(r, F_NO_GAP, txid);
+    r = make_expect(OP_FILL, wide_tag_line(), 3'd0, 2'd2, 1'b0, 20'h7240, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0, '0);
+    issue(r, F_HOLD, txid);
+    for (int i = 0; i < WIDE_TAG_PAIRS; i++) begin
+      r = make_expect(OP_SETSTATE, wide_tag_line(), 0, 2'd2, 0, 0, RSP_STATE_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_LOOKUP, wide_tag_line(), 0, 0, 0, 0, RSP_HIT, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "tag with every bit set");
+    check_request_counters("tag with every bit set");
   endtask
 
   // Demand commands that one bank may queue in the data path, one for each demand credit of its sub-bank
