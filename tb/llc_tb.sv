@@ -1069,6 +1069,44 @@ module llc_tb;
                      local_set, bank));
   endtask
 
+  // Clean lines of count 1 in sets 0 to 7 of sub-bank 1 for the pass of phase 1: one in set 0 and eight in each of
+  // the others. The pass starts with all 16 sweep credits free, so its first visit sends one refresh and the next
+  // ones eight each, faster than the port drains them. The credits must keep the sweep queue of the data path to 16
+  // commands, and every line must be refreshed once.
+  localparam int SWEEP_RUN_SETS = 8;
+
+  function automatic logic [39:0] sweep_run_line(input int local_set, input int way);
+    return make_line(29'h1F10 + 29'(way), set_of_local(2'd1, 9'(local_set)));
+  endfunction
+
+  task automatic fill_sweep_run_line(input int local_set, input int way);
+    request_t r;
+    int       txid;
+    r = make_expect(OP_LOOKUP, sweep_run_line(local_set, way), 0, 0, 0, 0, RSP_MISS, 3'(way), 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    issue(r, F_NO_GAP, txid);
+    r = make_expect(OP_FILL, sweep_run_line(local_set, way), 3'(way), 2'd2, 1'b0, 20'h7C00 + 8 * local_set + way,
+                    RSP_FILL_ACK, 3'(way), 2'd2, 1'b0, '0);
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  task automatic check_sweep_run();
+    int row;
+    int missed;
+    missed = 0;
+    for (int set_index = 0; set_index < SWEEP_RUN_SETS; set_index++)
+      for (int way = 0; way < (set_index == 0 ? 1 : 8); way++) begin
+        row = row_of(2'd1, 9'(set_index), 3'(way));
+        if (u_array.restored[row] < phase_start[5])
+          missed++;
+      end
+    if (missed > 0)
+      fail($sformatf("cycle %0d: %0d lines of sets 0 to %0d of sub-bank 1 not refreshed by the pass of phase 1", cycle,
+                     missed, SWEEP_RUN_SETS - 1));
+    else
+      $display("sets 0 to %0d of sub-bank 1 refreshed by the pass of phase 1 (cycle %0d)", SWEEP_RUN_SETS - 1, cycle);
+  endtask
+
   // With credits to spare every bank holds a writeback ticket, and a bank whose writeback arrives gets the next one.
   // Sub-bank 2 writes back first, which leaves the rotation pointing at bank 3, so sub-bank 1 must then be served
   // after banks 3 and 0, which hold their tickets, are passed over.
@@ -1101,6 +1139,9 @@ module llc_tb;
     fill_ticket_line(1, 20, 1);
     for (int i = 0; i < 10; i++)
       fill_ticket_line(1, 400 + i, 0);
+    for (int set_index = 0; set_index < SWEEP_RUN_SETS; set_index++)
+      for (int way = 0; way < (set_index == 0 ? 1 : 8); way++)
+        fill_sweep_run_line(set_index, way);
     wait_quiet(0, "queued read lines");
     ring_write(HOP_TOP, REG_N_DIRTY, 2);
     wait_phase(2, 2000);
@@ -1132,6 +1173,7 @@ module llc_tb;
     if (u_sb.outstanding < 8)
       fail($sformatf("cycle %0d: only %0d reads wait at the start of the pass of phase 1", cycle, u_sb.outstanding));
     wait_phase(5, 2000);
+    check_sweep_run();
     withhold(LINK_MDOUT, 0);
     wait_quiet(0, "reads queued ahead of a writeback");
     expect_written_back(1, 20, "reads queued ahead of a writeback");
