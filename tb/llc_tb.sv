@@ -2155,6 +2155,7 @@ module llc_tb;
 
   // Deadline rule: two phases each holding half of the valid lines, demand on every slot it can take
   task automatic test_deadline();
+    int     k;
     int     reads_before;
     logic [15:0] throttled;
     watchdog_limit = 65000;
@@ -2197,28 +2198,34 @@ module llc_tb;
     check_pass_counters("deadline");
     check_request_counters("deadline");
     u_sb.check_quiet("deadline");
-    aged_pass_case();
+
+    // Sub-bank 3 at the next pass of phase 0 or 1, which find lines to set to I, then sub-bank 0 with short phases
+    k = phase_start.size();
+    while (k % 4 > 1)
+      k++;
+    aged_pass_case(3, k, 0);
+    aged_pass_case(0, phase_start.size() + 1, 1);
   endtask
 
-  // Deadline rule by age alone: at the start of the next pass of phase 0 or 1 in sub-bank 3, every line of the
-  // sub-bank is set to I while requests hold the pass back, so W falls to zero while the visits wait. With no line
-  // left the sweep must turn urgent when its base is R - G cycles old, and not before, and its urgent visits send
-  // no command. A count that missed the lines set to I ahead of the pass would turn it urgent 4 W cycles early.
+  // Deadline rule by age alone: at the start of a pass, every line of the sub-bank is set to I while requests hold
+  // the pass back, so W falls to zero while the visits wait. With no line left the sweep must turn urgent when its
+  // base is R - G cycles old, and not before, and its urgent visits send no command. A count that missed the lines
+  // set to I ahead of the pass would turn it urgent 4 W cycles early. With phases of 4,480 cycles from the pass on,
+  // three more passes are queued behind it before then, each with its own base.
   localparam int HOLD_SETTLE = 16;
 
-  function automatic logic [39:0] hold_line(input int half);
-    return make_line(29'h1F40, set_of_local(2'd3, 9'(256 * half + 17)));
+  function automatic logic [39:0] hold_line(input int bank, input int half);
+    return make_line(29'h1F40, set_of_local(2'(bank), 9'(256 * half + 17)));
   endfunction
 
-  task automatic hold_pass_request(input int half, output int txid);
+  task automatic hold_pass_request(input int bank, input int half, output int txid);
     request_t r;
-    r = make_expect(4'd7, hold_line(half), 0, 0, 0, 0, RSP_ERROR, 3'd0, 2'd0, 1'b0, '0);
+    r = make_expect(4'd7, hold_line(bank, half), 0, 0, 0, 0, RSP_ERROR, 3'd0, 2'd0, 1'b0, '0);
     issue(r, F_NO_GAP, txid);
   endtask
 
-  task automatic aged_pass_case();
+  task automatic aged_pass_case(input int bank, input int k, input bit short_phases);
     logic [39:0] lines [2][8][$];
-    int          k;
     int          txid;
     int          bank_lines;
     int          cleared;
@@ -2231,37 +2238,41 @@ module llc_tb;
     longint      earliest;
     longint      latest;
     longint      delayed;
+    $display("case: pass of phase %0d in sub-bank %0d urgent by age alone (cycle %0d)", k % 4, bank, cycle);
+    watchdog_limit = cycle + 60000;
 
-    // Pick the pass and list the lines of sub-bank 3 by tag macro pair and way
-    k = phase_start.size();
-    while (k % 4 > 1)
-      k++;
-    base = phase_start[k - 4];
-    watchdog_limit = base + longint'(RETENTION) + 5000;
-    foreach (u_sb.shadow[key])
-      if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'd3)
-        lines[local_of_set(11'(key)) / 256][u_sb.shadow[key].way].push_back(40'(key));
-    $display("case: pass of phase %0d in sub-bank 3 urgent by age alone (cycle %0d)", k % 4, cycle);
+    // Shorten the phases from the pass on
+    if (short_phases) begin
+      wait_phase(k - 1, 100);
+      ring_write(HOP_TOP, REG_PHASE_LEN, 16'd4480);
+      u_sb.shadow_p_min = 4480;
+    end
+
+    // List the lines of the sub-bank by tag macro pair and way
     while (phase_start.size() < k)
       @(posedge core_clk);
     start = next_boundary;
+    base = phase_start[k - 4];
+    foreach (u_sb.shadow[key])
+      if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'(bank))
+        lines[local_of_set(11'(key)) / 256][u_sb.shadow[key].way].push_back(40'(key));
     while (cycle < start - 20)
       @(posedge core_clk);
 
     // Hold the pass, then set every line to I. Each SETSTATE is followed by a request of the other macro pair, which
     // its tag write does not hold back, and the next one goes to another set.
     repeat (40)
-      hold_pass_request(0, txid);
+      hold_pass_request(bank, 0, txid);
     cleared = 0;
     for (int half = 0; half < 2; half++) begin
       for (int way = 0; way < 8; way++)
         foreach (lines[half][way][i]) begin
           shadow_request(OP_SETSTATE, lines[half][way][i], 2'd0, F_NO_GAP, txid);
-          hold_pass_request(1 - half, txid);
+          hold_pass_request(bank, 1 - half, txid);
           cleared++;
         end
       repeat (3)
-        hold_pass_request(1 - half, txid);
+        hold_pass_request(bank, 1 - half, txid);
     end
 
     // Hold the pass with requests of the first macro pair until one waits for an urgent visit. The urgent visits
@@ -2269,12 +2280,12 @@ module llc_tb;
     // the answers.
     bank_lines = 0;
     foreach (u_sb.shadow[key])
-      if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'd3)
+      if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'(bank))
         bank_lines++;
     earliest = base + longint'(RETENTION) - 128 - 4 * longint'(bank_lines);
     latest = base + longint'(RETENTION) - 128 + 400;
-    $display("%0d lines of sub-bank 3 set to I by cycle %0d, %0d may still be valid; urgent from cycle %0d to %0d",
-             cleared, cycle, bank_lines, earliest, latest);
+    $display("%0d lines of sub-bank %0d set to I by cycle %0d, %0d may still be valid; urgent from cycle %0d to %0d",
+             cleared, bank, cycle, bank_lines, earliest, latest);
     delayed = -1;
     held = 0;
     settled = -1;
@@ -2290,7 +2301,7 @@ module llc_tb;
       end
     join_none
     while (delayed < 0 && cycle < latest) begin
-      hold_pass_request(0, txid);
+      hold_pass_request(bank, 0, txid);
       open_txids.push_back(txid);
       held++;
       if (held == HOLD_SETTLE)
@@ -2298,17 +2309,17 @@ module llc_tb;
     end
     watching = 0;
     wait_quiet(0, "pass urgent by age");
+    u_sb.check_quiet("pass urgent by age");
     if (delayed < 0)
-      fail($sformatf("cycle %0d: %0d requests of sub-bank 3 held its pass of phase %0d, none delayed by cycle %0d",
-                     cycle, held, k % 4, latest));
+      fail($sformatf("cycle %0d: %0d requests of sub-bank %0d held its pass of phase %0d, none delayed by cycle %0d",
+                     cycle, held, bank, k % 4, latest));
     else if (delayed < earliest)
       fail($sformatf("cycle %0d: request delayed at cycle %0d, %0d cycles into the pass, before the rule allows (cycle %0d)",
                      cycle, delayed, delayed - start, earliest));
     else
-      $display("pass urgent by age: requests answered after %0d cycles, one still open at cycle %0d, %0d cycles into the pass",
-               settled, delayed, delayed - start);
+      $display("pass urgent by age: requests answered after %0d cycles, one still open at cycle %0d, %0d cycles into the pass, %0d passes behind it",
+               settled, delayed, delayed - start, phase_start.size() - 1 - k);
     check_request_counters("pass urgent by age");
-    u_sb.check_quiet("pass urgent by age");
   endtask
 
   // Every phase change queues a pass, so once the sweep has caught up, PASSES of every sub-bank late in a phase
