@@ -1261,6 +1261,7 @@ module llc_tb;
   endtask
 
   // Send 32 lines ahead of their WRITEs. The 32 incoming buffers must take them all and return every mdin credit.
+  // A 33rd line then finds no free buffer, so its beats must wait in the input FIFO with their credits.
   task automatic lines_ahead();
     request_t    r;
     int          txid;
@@ -1268,7 +1269,7 @@ module llc_tb;
     int unsigned id_base;
     $display("case: 32 lines ahead of their writes (cycle %0d)", cycle);
     id_base = next_data_id;
-    next_data_id += 32;
+    next_data_id += 33;
     for (int i = 0; i < 32; i++) begin
       data = line_data(id_base + i);
       u_mdin.push(data[255:0], 0, 0);
@@ -1279,7 +1280,15 @@ module llc_tb;
     repeat (100) @(posedge core_clk);
     if (u_mdin.credits != 8)
       fail($sformatf("cycle %0d: %0d mdin credits back with 32 lines sent ahead, expected 8", cycle, u_mdin.credits));
-    for (int i = 0; i < 32; i++) begin
+    data = line_data(id_base + 32);
+    u_mdin.push(data[255:0], 0, 0);
+    u_mdin.push(data[511:256], 0, 0);
+    while (u_mdin.pending() > 0)
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    if (u_mdin.credits != 6)
+      fail($sformatf("cycle %0d: %0d mdin credits back with 33 lines sent ahead, expected 6", cycle, u_mdin.credits));
+    for (int i = 0; i < 33; i++) begin
       r = make_expect(OP_WRITE, make_line(29'hA00 + 29'(i % 2), 11'(i / 2)), 0, 0, 0, id_base + i, RSP_WRITE_ACK,
                       3'(i % 2), 2'd2, 1'b0, '0);
       issue(r, F_NO_GAP | F_DATA_SENT, txid);
