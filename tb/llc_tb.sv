@@ -2876,6 +2876,91 @@ module llc_tb;
     u_sb.check_quiet("credits");
     full_demand_queue_case();
     wide_tag_queue_case();
+    group_turn_case();
+  endtask
+
+  // Six READs each of sub-banks 0 and 2 wait for outgoing buffers with mdout held. Once the lines leave, both banks
+  // of group 0 have a read ready at every slot of the group, so they must take turns.
+  localparam int TURN_READS = 6;
+  localparam int TURN_RUN_LIMIT = 2;
+
+  function automatic logic [39:0] turn_line(input int index);
+    return make_line(29'h6D0 + 29'(index), set_of_local(2'd2, 9'(200 + index)));
+  endfunction
+
+  task automatic group_turn_case();
+    request_t r;
+    int       txid;
+    int       reads;
+    bit       blocked;
+    int       banks[$];
+    int       run;
+    int       longest;
+    int       guard;
+    $display("case: turns of sub-banks 0 and 2 in bank group 0 (cycle %0d)", cycle);
+    for (int i = 0; i < TURN_READS; i++) begin
+      r = make_expect(OP_LOOKUP, turn_line(i), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, turn_line(i), 3'd0, 2'd2, 1'b0, 20'h7280 + i, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "turn lines");
+
+    // Read sub-bank 0 until a read waits, then queue the other reads of both sub-banks
+    withhold(LINK_MDOUT, 1);
+    blocked = 0;
+    reads = 0;
+    while (!blocked && reads < 60) begin
+      r = make_expect(OP_READ, queue_line(reads % 8), 0, 0, 0, 20'h7200 + reads % 8, RSP_READ_DATA, 3'd0, 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      reads++;
+      repeat (6) @(posedge core_clk);
+      repeat (40) begin
+        if (!u_sb.txid_busy(txid))
+          break;
+        @(posedge core_clk);
+      end
+      blocked = u_sb.txid_busy(txid);
+    end
+    if (!blocked)
+      fail($sformatf("cycle %0d: reads of sub-bank 0 never waited with mdout credits held", cycle));
+    for (int i = 0; i < TURN_READS; i++) begin
+      r = make_expect(OP_READ, turn_line(i), 0, 0, 0, 20'h7280 + i, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      if (i < TURN_READS - 1) begin
+        r = make_expect(OP_READ, queue_line(i), 0, 0, 0, 20'h7200 + i, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+        issue(r, F_NO_GAP, txid);
+      end
+    end
+    repeat (40) @(posedge core_clk);
+
+    // Release the lines and note the bank of each group 0 read on the data-array port
+    withhold(LINK_MDOUT, 0);
+    guard = 0;
+    while (banks.size() < 2 * TURN_READS && guard < 2000) begin
+      @(posedge core_clk);
+      guard++;
+      if (da_cmd[31:30] == DA_READ && !da_cmd[28])
+        banks.push_back(int'(da_cmd[29:28]));
+    end
+    longest = 0;
+    run = 0;
+    foreach (banks[i]) begin
+      run = (i > 0 && banks[i] == banks[i - 1]) ? run + 1 : 1;
+      if (run > longest)
+        longest = run;
+    end
+    if (banks.size() < 2 * TURN_READS)
+      fail($sformatf("cycle %0d: only %0d reads of bank group 0 after the release", cycle, banks.size()));
+    else if (longest > TURN_RUN_LIMIT)
+      fail($sformatf("cycle %0d: %0d reads of one sub-bank in a row while both sub-banks of group 0 had reads ready",
+                     cycle, longest));
+    else
+      $display("reads of group 0 after the release: %0d in a row at most (cycle %0d)", longest, cycle);
+    wait_quiet(0, "group turns");
+    check_request_counters("group turns");
   endtask
 
   // SETSTATEs and LOOKUPs of one line, back to back: each SETSTATE writes the tag row, which holds the next request
