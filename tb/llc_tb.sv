@@ -1181,43 +1181,64 @@ module llc_tb;
     u_sb.check_quiet("ticket rotation");
   endtask
 
-  // The pass of phase 2 writes back the line in set 30 of sub-bank 3 and then the one in set 400, the second
-  // writeback of the sub-bank since the reset and so the second entry of its list of queued writebacks. Reads of
-  // sub-bank 1 take every slot of bank group 1 from before the visit of set 400 on, so that writeback waits in the
-  // sweep queue, and a LOOKUP of its line must still report it dirty.
+  // Writeback fence behind reads: the pass of phase 2 writes back the line in set 30 of sub-bank 3 and then the one
+  // in set 400, the second writeback of the sub-bank since the reset and so the second entry of its list of queued
+  // writebacks. Reads of sub-bank 1 take every slot of bank group 1 from before the visit of set 400 on, so that
+  // writeback waits in the sweep queue, and a LOOKUP of its line must still report it dirty. Reads of sub-bank 3 and
+  // a WRITE of the line follow. The reads take turns with those of sub-bank 1, but the WRITE must wait for the
+  // writeback however long the other reads go on, so that memory gets the data from before it.
+  localparam int unsigned FENCE_WRITE_ID = 20'h6F00;
+  localparam int FENCE_READS = 4;
+  localparam int FENCE_WAIT = 300;
+
   task automatic second_queued_writeback();
     request_t r;
     int       txid;
     int       probe_txid;
     int       reads;
+    int       after_write;
     bit       probe_sent;
+    bit       left_early;
     longint   start;
     $display("case: second queued writeback of sub-bank 3 (cycle %0d)", cycle);
+    watchdog_limit = cycle + 20000;
     wait_phase(6, 150);
     start = phase_start[6];
     if (u_sb.writebacks[3] != 1)
       fail($sformatf("cycle %0d: sub-bank 3 announced %0d writebacks before the reads, expected 1", cycle,
                      u_sb.writebacks[3]));
 
-    // Read while the pass reaches set 400, and look up its line once the visit has queued the writeback
+    // Read sub-bank 1 until the visit of set 400 has queued the writeback, then probe and write the line
     probe_sent = 0;
+    left_early = 0;
     probe_txid = -1;
     reads = 0;
-    while (!probe_sent || u_sb.txid_busy(probe_txid)) begin
+    after_write = 0;
+    while (!probe_sent || u_sb.txid_busy(probe_txid) || after_write < FENCE_WAIT) begin
       r = make_expect(OP_READ, ticket_line(1, 400 + reads % 10), 0, 0, 0, ticket_id(1, 400 + reads % 10),
                       RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
       issue(r, F_NO_GAP, txid);
       reads++;
+      if (probe_sent)
+        after_write++;
       if (!probe_sent && cycle >= start + 1000) begin
         r = make_expect(OP_LOOKUP, ticket_line(3, 400), 0, 0, 0, 0, RSP_HIT, 3'd0, 2'd3, 1'b1, '0);
         issue(r, F_NO_GAP, probe_txid);
+        for (int i = 0; i < FENCE_READS; i++) begin
+          r = make_expect(OP_READ, ticket_line(3, 30), 0, 0, 0, ticket_id(3, 30), RSP_READ_DATA, 3'd0, 2'd3, 1'b0,
+                          '0);
+          issue(r, F_NO_GAP, txid);
+        end
+        r = make_expect(OP_WRITE, ticket_line(3, 400), 0, 0, 0, FENCE_WRITE_ID, RSP_WRITE_ACK, 3'd0, 2'd3, 1'b0, '0);
+        issue(r, F_NO_GAP, txid);
         probe_sent = 1;
       end
+      if (u_sb.writebacks[3] != 1 && !left_early) begin
+        fail($sformatf("cycle %0d: the writeback of set 400 left the sweep queue while the reads went on", cycle));
+        left_early = 1;
+      end
     end
-    $display("LOOKUP of the line in set 400 answered at cycle %0d, after %0d reads of sub-bank 1", cycle, reads);
-    if (u_sb.writebacks[3] != 1)
-      fail($sformatf("cycle %0d: the writeback of set 400 left the sweep queue before its LOOKUP was answered",
-                     cycle));
+    $display("second queued writeback: %0d reads of sub-bank 1 held it until cycle %0d", reads, cycle);
     wait_quiet(0, "second queued writeback");
     expect_written_back(3, 30, "second queued writeback");
     expect_written_back(3, 400, "second queued writeback");
