@@ -1040,7 +1040,9 @@ module llc_tb;
 
   // Lines of the ticket cases, from an empty slice: a dirty line of count 0 in set 100 of sub-bank 2 and in sets 200
   // and 300 of sub-bank 1 for the pass of phase 0, one in set 20 of sub-bank 1 for the pass of phase 1, ones in sets
-  // 30 and 400 of sub-bank 3 for the pass of phase 2, and clean lines in sets 400 to 409 of sub-bank 1 to read
+  // 30 and 400 of sub-bank 3 for the pass of phase 2, one in set 16 of sub-bank 3 for the pass of phase 3, one in
+  // set 21 of sub-bank 1 for the pass of phase 0 in the second interval, and clean lines in sets 400 to 409 of
+  // sub-bank 1 to read
   function automatic logic [39:0] ticket_line(input int bank, input int local_set);
     return make_line(29'h1F00 + 29'(bank), set_of_local(2'(bank), 9'(local_set)));
   endfunction
@@ -1151,6 +1153,13 @@ module llc_tb;
     fill_ticket_line(3, 400, 1);
     wait_quiet(0, "sub-bank 3 writeback lines");
     ring_write(HOP_TOP, REG_N_DIRTY, 2);
+    wait_phase(3, 2000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(3, 16, 1);
+    fill_fence_refreshes(3, 8);
+    wait_quiet(0, "sub-bank 3 fence line");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
 
     // Check the writebacks of the pass of phase 0
     wait_phase(4, 3000);
@@ -1159,6 +1168,12 @@ module llc_tb;
     expect_written_back(2, 100, "ticket rotation");
     expect_written_back(1, 200, "ticket rotation");
     expect_written_back(1, 300, "ticket rotation");
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(1, 21, 1);
+    fill_fence_refreshes(1, 10);
+    wait_quiet(0, "sub-bank 1 fence line");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
 
     // Leave reads of sub-bank 1 waiting in its demand queue, with mdout held, while the pass of phase 1 writes back
     // the line in set 20. The waiting reads were queued before the writeback, so they must not wait for it.
@@ -1178,6 +1193,8 @@ module llc_tb;
     wait_quiet(0, "reads queued ahead of a writeback");
     expect_written_back(1, 20, "reads queued ahead of a writeback");
     second_queued_writeback();
+    fence_past_waiting_reads(7, 3, 16, 1, 2);
+    fence_past_waiting_reads(8, 1, 21, 3, 1);
     u_sb.check_quiet("ticket rotation");
   endtask
 
@@ -1242,6 +1259,107 @@ module llc_tb;
     wait_quiet(0, "second queued writeback");
     expect_written_back(3, 30, "second queued writeback");
     expect_written_back(3, 400, "second queued writeback");
+  endtask
+
+  // Writeback fence past waiting reads: a few reads of a sub-bank wait for outgoing buffers, taken by reads of
+  // sub-bank 2 with mdout held, when the pass of phase k decides the writeback of a dirty line of count 0 in it.
+  // WRITEs of the other sub-bank of the group take the slots of the group, so the writeback waits in the sweep queue
+  // behind the seven refreshes of a set visited just before, and a WRITE of the line joins the reads. The
+  // reads were queued before the writeback and go once the lines leave, but the WRITE must still wait for the
+  // writeback, so memory gets the data from before it. The writes can take a slot only every other cycle, the rate
+  // of mdin, so a slot that the WRITE of the line costs them goes to the sweep; the refreshes ahead absorb it. The
+  // waiting read of sub-bank 1 is refreshed as pending in set 0, and seven refreshes leave the eight sweep credits
+  // that the visit of the line's set needs.
+
+  localparam int FENCE_REFRESHES = 7;
+
+  // Fill ways of a set with clean lines of count 1, whose refreshes go ahead of the writeback
+  task automatic fill_fence_refreshes(input int bank, input int local_set);
+    request_t    r;
+    int          txid;
+    logic [39:0] line;
+    for (int way = 0; way < FENCE_REFRESHES; way++) begin
+      line = make_line(29'h1F20 + 29'(way), set_of_local(2'(bank), 9'(local_set)));
+      r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'(way), 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, line, 3'(way), 2'd2, 1'b0, 20'h6F40 + 8 * bank + way, RSP_FILL_ACK, 3'(way), 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+  endtask
+  localparam int FENCE_BUFFER_READS = 34;
+  localparam int FENCE_HOLD = 150;
+  localparam int FENCE_DRAIN = 600;
+
+  task automatic fence_other_write(input int bank, input int index);
+    request_t r;
+    int       txid;
+    if (bank == 1)
+      r = make_expect(OP_WRITE, ticket_line(1, 400 + index % 10), 0, 0, 0, FENCE_WRITE_ID + 16 + index % 16,
+                      RSP_WRITE_ACK, 3'd0, 2'd2, 1'b0, '0);
+    else
+      r = make_expect(OP_WRITE, ticket_line(3, 30), 0, 0, 0, FENCE_WRITE_ID + 16 + index % 16, RSP_WRITE_ACK, 3'd0,
+                      2'd3, 1'b0, '0);
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  task automatic fence_past_waiting_reads(input int k, input int bank, input int local_set, input int other_bank,
+                                          input int waiting_reads);
+    request_t r;
+    int       txid;
+    int       writes;
+    int       decided;
+    longint   start;
+    $display("case: writeback fence of sub-bank %0d past %0d waiting reads (cycle %0d)", bank, waiting_reads, cycle);
+    watchdog_limit = cycle + 20000;
+    while (phase_start.size() < k)
+      @(posedge core_clk);
+    start = next_boundary;
+    while (cycle < start - 1500)
+      @(posedge core_clk);
+    decided = u_sb.writebacks[bank];
+
+    // Take every outgoing buffer, then queue the reads of the line's sub-bank
+    withhold(LINK_MDOUT, 1);
+    for (int i = 0; i < FENCE_BUFFER_READS; i++) begin
+      r = make_expect(OP_READ, ticket_line(2, 100), 0, 0, 0, ticket_id(2, 100), RSP_READ_DATA, 3'd0, 2'd3, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    repeat (100) @(posedge core_clk);
+    for (int i = 0; i < waiting_reads; i++) begin
+      if (bank == 3)
+        r = make_expect(OP_READ, ticket_line(3, 30), 0, 0, 0, ticket_id(3, 30), RSP_READ_DATA, 3'd0, 2'd3, 1'b0, '0);
+      else
+        r = make_expect(OP_READ, sweep_run_line(0, 0), 0, 0, 0, 20'h7C00, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+
+    // Write the other sub-bank across the visit, write the line, then let the reads go while the writes go on
+    writes = 0;
+    while (cycle < start + 300) begin
+      fence_other_write(other_bank, writes);
+      writes++;
+    end
+    r = make_expect(OP_WRITE, ticket_line(bank, local_set), 0, 0, 0, FENCE_WRITE_ID + 4 + bank, RSP_WRITE_ACK, 3'd0,
+                    2'd3, 1'b0, '0);
+    issue(r, F_NO_GAP, txid);
+    repeat (FENCE_HOLD) begin
+      fence_other_write(other_bank, writes);
+      writes++;
+    end
+    withhold(LINK_MDOUT, 0);
+    repeat (FENCE_DRAIN) begin
+      fence_other_write(other_bank, writes);
+      writes++;
+    end
+    if (u_sb.writebacks[bank] != decided)
+      fail($sformatf("cycle %0d: the writeback of set %0d of sub-bank %0d left the sweep queue while the writes went on",
+                     cycle, local_set, bank));
+    $display("writeback fence of sub-bank %0d: %0d writes of sub-bank %0d held the writeback (cycle %0d)", bank, writes,
+             other_bank, cycle);
+    wait_quiet(0, "writeback fence past waiting reads");
+    expect_written_back(bank, local_set, "writeback fence past waiting reads");
   endtask
 
   // Requests checked by the shadow model
