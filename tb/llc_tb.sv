@@ -142,6 +142,7 @@ module llc_tb;
 
   // Run state
   int           requests_at_reset;
+  int           beats_at_reset;
   longint       watchdog_limit;
   int           step_index;
   int           request_number;
@@ -172,6 +173,7 @@ module llc_tb;
   initial begin
     watchdog_limit = 2000;
     requests_at_reset = 0;
+    beats_at_reset = 0;
     step_index = 0;
     request_number = 0;
     next_txid = 0;
@@ -367,6 +369,7 @@ module llc_tb;
     rst_n = 1'b1;
     @(posedge core_clk);
     requests_at_reset = u_mreq.sent;
+    beats_at_reset = u_mdin.sent;
   endtask
 
   // Wait for the slice to take requests after a core reset
@@ -3016,6 +3019,97 @@ module llc_tb;
     full_demand_queue_case();
     wide_tag_queue_case();
     group_turn_case();
+    full_input_fifo_case();
+  endtask
+
+  // Input FIFO full in the middle of a line: with one beat of a line written into its buffer, a stream of READs of
+  // sub-banks 0 and 1 returns a line in every cycle, and returned lines hold the write ports of the line buffers, so
+  // the next eight beats stay in the 8-beat input FIFO. The bench sends whole lines first so that the FIFO fills with
+  // its write pointer, the count of beats since the reset, at 3. The lines go to WRITEs of sub-bank 2 afterwards,
+  // and each array write must carry its line as sent.
+  localparam int FIFO_READS = 48;
+  localparam int FIFO_TARGET = 3;
+
+  function automatic logic [39:0] fifo_read_line(input int index);
+    if (index % 2 == 0)
+      return queue_line(index / 2 % 8);
+    return make_line(29'h6E0 + 29'(index / 2 % 8), set_of_local(2'd1, 9'(200 + index / 2 % 8)));
+  endfunction
+
+  function automatic logic [39:0] fifo_write_line(input int index);
+    return make_line(29'h6F0 + 29'(index), set_of_local(2'd2, 9'(210 + index)));
+  endfunction
+
+  task automatic full_input_fifo_case();
+    request_t    r;
+    int          txid;
+    int          lines;
+    int          beats;
+    int unsigned id_base;
+    logic [511:0] data;
+    $display("case: input FIFO full in the middle of a line (cycle %0d)", cycle);
+
+    // Lines of sub-bank 1 to read and of sub-bank 2 to write
+    for (int i = 0; i < 8; i++) begin
+      r = make_expect(OP_LOOKUP, fifo_read_line(2 * i + 1), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, fifo_read_line(2 * i + 1), 3'd0, 2'd2, 1'b0, 20'h72C0 + i, RSP_FILL_ACK, 3'd0, 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_LOOKUP, fifo_write_line(i), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, fifo_write_line(i), 3'd0, 2'd2, 1'b0, 20'h72D0 + i, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0,
+                      '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "input FIFO lines");
+
+    // Send whole lines and the first beat of one more, so that eight beats later the pointer stands at 3
+    beats = u_mdin.sent - beats_at_reset;
+    lines = ((FIFO_TARGET - 1 - beats) % 8 + 8) % 8 / 2 + 1;
+    id_base = next_data_id;
+    next_data_id += lines + 4;
+    for (int i = 0; i < lines; i++) begin
+      data = line_data(id_base + i);
+      u_mdin.push(data[255:0], 0, 0);
+      if (i < lines - 1)
+        u_mdin.push(data[511:256], 0, 0);
+    end
+    while (u_mdin.pending() > 0)
+      @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+
+    // Queue the next eight beats, start the reads and let the beats go once the lines return in every cycle
+    u_mdin.paused = 1;
+    data = line_data(id_base + lines - 1);
+    u_mdin.push(data[511:256], 0, 0);
+    for (int i = lines; i < lines + 4; i++) begin
+      data = line_data(id_base + i);
+      u_mdin.push(data[255:0], 0, 0);
+      u_mdin.push(data[511:256], 0, 0);
+    end
+    fork
+      begin
+        repeat (24) @(posedge core_clk);
+        u_mdin.paused = 0;
+      end
+    join_none
+    for (int i = 0; i < FIFO_READS; i++) begin
+      r = make_expect(OP_READ, fifo_read_line(i), 0, 0, 0, i % 2 == 0 ? 20'h7200 + i / 2 % 8 : 20'h72C0 + i / 2 % 8,
+                      RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "input FIFO reads");
+
+    // Write the lines
+    for (int i = 0; i < lines + 4; i++) begin
+      r = make_expect(OP_WRITE, fifo_write_line(i), 0, 0, 0, id_base + i, RSP_WRITE_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP | F_DATA_SENT, txid);
+    end
+    wait_quiet(0, "input FIFO writes");
+    check_request_counters("input FIFO");
   endtask
 
   // Six READs each of sub-banks 0 and 2 wait for outgoing buffers with mdout held. Once the lines leave, both banks
