@@ -564,7 +564,7 @@ from route-3 on from the second, where hold is after repair.
      - `eighth pass <eighth_pass.rst>`_
    * - ts-p7 (sign-ts-10)
      - ``tag_subbank``
-     - frozen RTL, GDS after the fixed ECO, sign-off run unfinished at the landing
+     - frozen RTL, GDS after the fixed ECO, sign-off run stopped before the landing
      - +10.0
      - 0
      - +0.4 (FF)
@@ -575,7 +575,7 @@ from route-3 on from the second, where hold is after repair.
      - `ninth pass <ninth_pass.rst>`_
    * - dp-p7 (sign-dp-8)
      - ``data_path``
-     - frozen RTL, GDS after an ECO with in-session extraction, sign-off run unfinished at the landing
+     - frozen RTL, GDS after an ECO with in-session extraction, sign-off run stopped before the landing
      - +10.1
      - 0
      - -2.5 (FF)

@@ -104,13 +104,13 @@ Results
        endpoint)
    * - sign-off checks
      - passed: placement, grid, size, structure, design, equiv, parasitics,
-       electrical, slack, corners, LVS, routing, crossings; not finished at
-       the landing: the rest (drc, bench, coverage, mutants, gatesim, power,
-       IR among them)
+       electrical, slack, corners, LVS, routing, crossings; the run was stopped for the landing before the
+       rest (drc, bench, coverage, mutants, gatesim, power and IR among them)
      - failed: slack (the hold miss); passed: placement, grid, size,
        structure, design, LVS, macros, equiv, crossings, power, parasitics,
-       electrical, corners, routing, coverage; not finished at the landing:
-       the rest (drc, bench, mutants, gatesim, IR among them)
+       electrical, corners, routing, coverage; the run was stopped for the
+       landing before the rest (drc, bench, mutants, gatesim and IR among
+       them)
 
 The top
 -------

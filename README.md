@@ -38,7 +38,7 @@ hold by 0.2 ps at FF. Core-clock skew across the levels is 129.7 ps against
 
 In the ninth pass (record in [runs/ninth_pass.rst](runs/ninth_pass.rst))
 both partitions were built again on the frozen RTL. The sub-bank's run
-(sign-ts-10) passed every check that had finished at the landing, timing,
+(sign-ts-10) passed every check that had finished when it was stopped for the landing, timing,
 routing and LVS among them. The data path's run (sign-dp-8) met setup and
 missed hold by 2.5 ps at FF at one input port. On the way, two faults of the
 ECO were found and fixed: its in-session extraction rewrote the routed
