@@ -140,3 +140,8 @@ What was not run
 * The data path's ECO ran before the extraction fix; its fingerprint no
   longer matches the ECO script, so ``make`` runs it again.
 * No clean ``make signoff`` has run.
+* New bench cases for the surviving mutants were written from the
+  specification on a branch of their own (``mutants``) and merged, but the
+  CI trial of the merge had not finished its function step after 29 minutes
+  (21 before it), so the merge was reverted before the landing. The
+  survivors of the eighth pass stand.
