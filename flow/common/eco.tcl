@@ -21,6 +21,8 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+source $::env(COMMON_DIR)/hold_cells.tcl
+
 # Mark the level's own nets that repair must leave alone
 if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
   source $::env(ECO_PRE_REPAIR_TCL)
@@ -96,6 +98,7 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   # Keep every buffer: a removed buffer merges two routed nets, whose wire then misses a pin,
   # and the incremental global router stopped on it (GRT-0703 on the sub-bank, ninth pass)
   repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+  eco_hold_cells $round
 
   # Legalize only the new and resized cells: every other placed cell is locked meanwhile
   # Left free, the legalizer shifted neighbours of the top's 441 new cells, and their nets
