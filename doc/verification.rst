@@ -176,15 +176,19 @@ Runs
      - 6,400
      - as above with another sequence and other link timing
    * - ``+test=stream +seed=7``
-     - 13,300
+     - 13,400
      - 2,048 clean lines filled into an empty cache, a write stream and a read
-       stream over them, 32 lines sent ahead of their writes
+       stream over them, 32 lines sent ahead of their writes and a 33rd that
+       must wait in the input FIFO
    * - ``+test=refresh +seed=8``
-     - 45,400
+     - 95,300
      - a pass that refreshes 2,032 lines with no demand, drops and writebacks
        in every way, one writeback per visit, lines restored before their
        visit, commands of every sub-bank waiting across the visits of their
-       set and of the nine sets one bit away
+       set and of the nine sets one bit away, writeback tickets in rotation,
+       a pass that starts with eight full sets, the second queued writeback
+       of a sub-bank and a write behind it, writes that must wait for a
+       writeback past older reads in sub-banks 3 and 1
    * - ``+test=decay +seed=9``
      - 135,900
      - LOOKUPs without data access across two intervals, writes queued across
@@ -192,33 +196,37 @@ Runs
        a write queued behind its line's writeback in sub-banks 3 and 0, a
        writeback held back by demand of the other bank of its group, the line
        count of the deadline rule after a pass drops 2,385 lines, a pending
-       command on way 4 during a visit, a pass that turns urgent under
-       LOOKUPs of the lines ahead of it, neither earlier nor later than the
-       deadline rule allows
+       command on way 4 during a visit with full pending tables in sub-banks
+       0 and 2, 4,600 LOOKUP hits that must leave the line count alone, a pass
+       that turns urgent under LOOKUPs of the lines ahead of it, neither
+       earlier nor later than the deadline rule allows
    * - ``+test=deadline +seed=10``
-     - 61,000
+     - 111,300
      - two phases holding half the valid lines each, demand that takes every
-       slot of one bank group, writebacks among the read data
+       slot of one bank group, writebacks among the read data, passes of
+       sub-banks 3 and 0 held back with every line set to I, which must turn
+       urgent by age alone
    * - ``+test=fullcache +seed=11``
      - 147,000
      - 16,384 lines at P = 4,480 under a write stream, how far demand is
        throttled, no dropped pass
    * - ``+test=reset +seed=12``
-     - 32,500
+     - 78,200
      - core resets and a ring reset in mid-traffic, first accesses, old lines,
        credits at the first permitted cycle, the ring during a core reset,
        ring resets that meet a configuration transfer
    * - ``+test=credits +seed=13``
-     - 38,100
+     - 44,800
      - ``mrsp`` and ``mdout`` credits held under load, slow links, the smallest
        credit counts, a pass with two ``mdout`` credits, 100 ``mrsp`` credits,
-       requests that need no demand credit past a full demand queue
+       requests that need no demand credit past a full demand queue, a full
+       request queue of tags with every bit set, turns of the two banks of a
+       group, the input FIFO full in the middle of a line
    * - ``+test=random3 +seed=14``
      - 9,500
      - random requests over forty sets
 
-All runs together simulate about 523,000 cycles and take about 13 s of
-Verilator time in the sign-off tool's bench check on a shared machine.
+All runs together simulate about 675,000 cycles.
 
 The directed run ends with ring frames that must change no register. The
 bench writes 1 to ``INJECT`` of each sub-bank in turn and then 0 again, and
@@ -238,6 +246,30 @@ Each sub-bank then holds eight commands of one line, of set 511 in one pass and
 of set 0 in the next, and the nine sets one bit away hold clean lines of count 0
 that the pass must drop.
 
+The refresh run ends after the ticket cases with two more. The pass of phase 1
+in sub-bank 1 starts with one line in set 0 and eight in each of sets 1 to 7,
+all of count 1, so its visits send commands faster than the port takes them.
+The sweep credits must keep the data path's sweep queue to 16 commands, and the
+bench checks in its array model that every one of the 57 lines was refreshed.
+Then the pass of phase 2 writes back a line of sub-bank 3 in set 30 and one in
+set 400, the second writeback of the sub-bank since the reset. Reads of
+sub-bank 1 take every slot of bank group 1 from before the visit of set 400, so
+that writeback waits in the sweep queue, where a ``LOOKUP`` of its line must
+report it dirty. Reads of sub-bank 3 and a ``WRITE`` of the line follow; the
+reads take turns with those of sub-bank 1, but the ``WRITE`` must wait for the
+writeback, and memory must get the data from before it.
+
+Two more passes check the same fence past reads that were queued before the
+writeback: two reads in sub-bank 3 in the pass of phase 3, one in sub-bank 1 in
+the pass of phase 0 of the second interval. The reads wait for outgoing buffers,
+which 34 reads of sub-bank 2 take with ``mdout`` held, and ``WRITE``\ s of the
+other sub-bank of the group take its slots. These can come only every other
+cycle, at the rate of ``mdin``, so the ``WRITE`` of the line, which costs them a
+line of ``mdin``, gives the sweep a slot; seven refreshes of the set visited just
+before the line's set stand ahead of the writeback and take such slots. Once
+``mdout`` returns, the reads go, and the ``WRITE`` must still wait for the
+writeback.
+
 The decay run's queued writeback case holds a dirty line A of count 0 alone in
 way 0 of its set in sub-bank 0, with the other seven ways reserved. A ``LOOKUP``
 of C misses into way 0 before the pass of A's phase starts. Reads of sub-bank 2
@@ -247,6 +279,45 @@ waits in the sweep queue, which the case checks with ``WRITEBACKS`` against the
 ``FILL`` of C must be refused, and after ``SETSTATE`` to ``I`` of A the same
 ``FILL`` is accepted. Once the reads stop, memory must receive A's data, and
 the mesh fills A again with its own copy.
+
+The decay run's pending upper-way case runs in sub-banks 0 and 2 together. Each
+holds a read of the way 4 line that waits for an outgoing buffer and seven
+``WRITE``\ s of the line behind it, one in every entry of its pending table,
+while the pass visits the set; writes hold no merge slot, which leaves the slots
+to the ``LOOKUP`` probes of sub-bank 3 at the same time. Between the
+queued writeback case and the urgent pass, one line of phase 2 in sub-bank 1
+takes 4,600 ``LOOKUP`` hits. A hit leaves its line in its phase, so the count of
+the deadline rule must not move; had each hit counted as a new line, W of the
+next pass of phase 2 would stand at 4,600 against a base 31,616 cycles old and
+the sweep would be urgent at once. ``LOOKUP``\ s of the line in every cycle
+across the start of that pass must all be answered in six cycles.
+
+The deadline run ends with two passes that turn urgent by age alone. At the
+start of the next pass of phase 0 or 1 in sub-bank 3, requests of opcode 7 hold
+the pass back while every line of the sub-bank is set to ``I``, each
+``SETSTATE`` followed by a request of the other tag macro pair so that no tag
+write stalls the pipeline. With no line left, the sweep must turn urgent when
+its base is R - G cycles old and not before, and its urgent visits send no
+command; a count that missed the lines set to ``I`` ahead of the pass would
+make it urgent 4 W cycles early. The bench watches the oldest open request
+rather than the answers, since the urgent visits then take every cycle. The
+same case follows in sub-bank 0 with P set to 4,480 from the pass on, so three
+passes with their own bases are queued behind the held one before it turns
+urgent.
+
+The credits run ends with two cases. ``SETSTATE``\ s and ``LOOKUP``\ s of one
+line whose tag sets every bit go to sub-bank 0 back to back; each tag write holds
+the next request of its set, so the request queue fills and every request passes
+through its entries. Then six ``READ``\ s each of sub-banks 0 and 2 wait for
+outgoing buffers with ``mdout`` held; once the lines leave, both banks of group 0
+have a read ready at every slot of the group, and the bench checks on
+``da_cmd`` that no bank takes more than two slots in a row. Last, the first beat
+of a line goes into its buffer, a ``READ`` stream of sub-banks 0 and 1 returns a
+line in every cycle, which holds the write ports of the line buffers, and the
+next eight beats fill the data path's input FIFO. The bench sends whole lines
+before so that the FIFO fills with its write pointer, the number of beats since
+the reset, at 3. ``WRITE``\ s of sub-bank 2 then take the lines, and each array
+write must carry its line as sent.
 
 The full-cache run ends with a check that no phase change lost its pass. Once
 the write stream has stopped, the bench sets P to 7,904, which lets the passes
@@ -497,6 +568,46 @@ Second review
    * - 6, credits returned in the first permitted cycle
      - reset, "far-end credits at the first permitted cycle"; first reset of
        every run
+
+Mutants
+-------
+
+The sign-off tool draws 50 mutants at each level (30 over all modules, 20 in
+control logic) and runs the bench on each. These survive it, each for the
+reason given; none changes an output that the bench can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - reason
+   * - ``llc_top`` 22, ``tag_subbank`` 90
+     - the clock gate of a tag macro opens while its enable is low
+     - the macro then returns an unknown row, but the pipeline uses a tag row
+       only in the cycle after a read of that macro pair (the read stage of a
+       ``LOOKUP``, ``READ``, ``WRITE``, ``FILL``, ``SETSTATE`` or visit), and
+       writes are gated by the macro's own enable
+   * - ``llc_top`` 28
+     - the write enable of meta macro 2 of sub-bank 0 stuck at 1
+     - the macro's clock gate still opens only with its enable or during reset,
+       so the only extra write is one in the first cycle of a core reset, and
+       the table initialization clears all 128 rows before any read
+   * - ``tag_subbank`` 5
+     - the write clock gate of meta macro 0 opens while the reset is inactive
+       instead of active
+     - the macro writes only with its write enable, which opens the gate in
+       both forms
+   * - ``data_path`` 99
+     - entry 15 of the sweep queue of bank 3 takes every push
+     - entry 15 holds a command only with 16 queued, and the sub-bank's 16
+       sweep credits allow no push then except together with a pop, which
+       writes entry 15 in the design as well
+   * - ``data_path`` 100
+     - word 5 of the line buffers is written while the second beat of a line
+       is awaited
+     - each such write goes to the buffer that the second beat writes next,
+       and the line is reported to the top only after that beat
 
 Four-state check
 ----------------

@@ -142,6 +142,7 @@ module llc_tb;
 
   // Run state
   int           requests_at_reset;
+  int           beats_at_reset;
   longint       watchdog_limit;
   int           step_index;
   int           request_number;
@@ -172,6 +173,7 @@ module llc_tb;
   initial begin
     watchdog_limit = 2000;
     requests_at_reset = 0;
+    beats_at_reset = 0;
     step_index = 0;
     request_number = 0;
     next_txid = 0;
@@ -367,6 +369,7 @@ module llc_tb;
     rst_n = 1'b1;
     @(posedge core_clk);
     requests_at_reset = u_mreq.sent;
+    beats_at_reset = u_mdin.sent;
   endtask
 
   // Wait for the slice to take requests after a core reset
@@ -1039,8 +1042,10 @@ module llc_tb;
   endtask
 
   // Lines of the ticket cases, from an empty slice: a dirty line of count 0 in set 100 of sub-bank 2 and in sets 200
-  // and 300 of sub-bank 1 for the pass of phase 0, one in set 20 of sub-bank 1 for the pass of phase 1, and clean
-  // lines in sets 400 to 409 of sub-bank 1 to read
+  // and 300 of sub-bank 1 for the pass of phase 0, one in set 20 of sub-bank 1 for the pass of phase 1, ones in sets
+  // 30 and 400 of sub-bank 3 for the pass of phase 2, one in set 16 of sub-bank 3 for the pass of phase 3, one in
+  // set 21 of sub-bank 1 for the pass of phase 0 in the second interval, and clean lines in sets 400 to 409 of
+  // sub-bank 1 to read
   function automatic logic [39:0] ticket_line(input int bank, input int local_set);
     return make_line(29'h1F00 + 29'(bank), set_of_local(2'(bank), 9'(local_set)));
   endfunction
@@ -1069,6 +1074,44 @@ module llc_tb;
                      local_set, bank));
   endtask
 
+  // Clean lines of count 1 in sets 0 to 7 of sub-bank 1 for the pass of phase 1: one in set 0 and eight in each of
+  // the others. The pass starts with all 16 sweep credits free, so its first visit sends one refresh and the next
+  // ones eight each, faster than the port drains them. The credits must keep the sweep queue of the data path to 16
+  // commands, and every line must be refreshed once.
+  localparam int SWEEP_RUN_SETS = 8;
+
+  function automatic logic [39:0] sweep_run_line(input int local_set, input int way);
+    return make_line(29'h1F10 + 29'(way), set_of_local(2'd1, 9'(local_set)));
+  endfunction
+
+  task automatic fill_sweep_run_line(input int local_set, input int way);
+    request_t r;
+    int       txid;
+    r = make_expect(OP_LOOKUP, sweep_run_line(local_set, way), 0, 0, 0, 0, RSP_MISS, 3'(way), 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    issue(r, F_NO_GAP, txid);
+    r = make_expect(OP_FILL, sweep_run_line(local_set, way), 3'(way), 2'd2, 1'b0, 20'h7C00 + 8 * local_set + way,
+                    RSP_FILL_ACK, 3'(way), 2'd2, 1'b0, '0);
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  task automatic check_sweep_run();
+    int row;
+    int missed;
+    missed = 0;
+    for (int set_index = 0; set_index < SWEEP_RUN_SETS; set_index++)
+      for (int way = 0; way < (set_index == 0 ? 1 : 8); way++) begin
+        row = row_of(2'd1, 9'(set_index), 3'(way));
+        if (u_array.restored[row] < phase_start[5])
+          missed++;
+      end
+    if (missed > 0)
+      fail($sformatf("cycle %0d: %0d lines of sets 0 to %0d of sub-bank 1 not refreshed by the pass of phase 1", cycle,
+                     missed, SWEEP_RUN_SETS - 1));
+    else
+      $display("sets 0 to %0d of sub-bank 1 refreshed by the pass of phase 1 (cycle %0d)", SWEEP_RUN_SETS - 1, cycle);
+  endtask
+
   // With credits to spare every bank holds a writeback ticket, and a bank whose writeback arrives gets the next one.
   // Sub-bank 2 writes back first, which leaves the rotation pointing at bank 3, so sub-bank 1 must then be served
   // after banks 3 and 0, which hold their tickets, are passed over.
@@ -1077,7 +1120,7 @@ module llc_tb;
     int       txid;
     int       reads;
     $display("case: writeback ticket rotation (cycle %0d)", cycle);
-    watchdog_limit = cycle + 40000;
+    watchdog_limit = cycle + 50000;
 
     // Start from an empty slice
     pulse_core_reset(20, 0);
@@ -1101,7 +1144,24 @@ module llc_tb;
     fill_ticket_line(1, 20, 1);
     for (int i = 0; i < 10; i++)
       fill_ticket_line(1, 400 + i, 0);
+    for (int set_index = 0; set_index < SWEEP_RUN_SETS; set_index++)
+      for (int way = 0; way < (set_index == 0 ? 1 : 8); way++)
+        fill_sweep_run_line(set_index, way);
     wait_quiet(0, "queued read lines");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
+    wait_phase(2, 2000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(3, 30, 1);
+    fill_ticket_line(3, 400, 1);
+    wait_quiet(0, "sub-bank 3 writeback lines");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
+    wait_phase(3, 2000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(3, 16, 1);
+    fill_fence_refreshes(3, 8);
+    wait_quiet(0, "sub-bank 3 fence line");
     ring_write(HOP_TOP, REG_N_DIRTY, 2);
 
     // Check the writebacks of the pass of phase 0
@@ -1111,6 +1171,12 @@ module llc_tb;
     expect_written_back(2, 100, "ticket rotation");
     expect_written_back(1, 200, "ticket rotation");
     expect_written_back(1, 300, "ticket rotation");
+    ring_write(HOP_TOP, REG_N_DIRTY, 0);
+    repeat (300) @(posedge core_clk);
+    fill_ticket_line(1, 21, 1);
+    fill_fence_refreshes(1, 10);
+    wait_quiet(0, "sub-bank 1 fence line");
+    ring_write(HOP_TOP, REG_N_DIRTY, 2);
 
     // Leave reads of sub-bank 1 waiting in its demand queue, with mdout held, while the pass of phase 1 writes back
     // the line in set 20. The waiting reads were queued before the writeback, so they must not wait for it.
@@ -1125,10 +1191,178 @@ module llc_tb;
     if (u_sb.outstanding < 8)
       fail($sformatf("cycle %0d: only %0d reads wait at the start of the pass of phase 1", cycle, u_sb.outstanding));
     wait_phase(5, 2000);
+    check_sweep_run();
     withhold(LINK_MDOUT, 0);
     wait_quiet(0, "reads queued ahead of a writeback");
     expect_written_back(1, 20, "reads queued ahead of a writeback");
+    second_queued_writeback();
+    fence_past_waiting_reads(7, 3, 16, 1, 2);
+    fence_past_waiting_reads(8, 1, 21, 3, 1);
     u_sb.check_quiet("ticket rotation");
+  endtask
+
+  // Writeback fence behind reads: the pass of phase 2 writes back the line in set 30 of sub-bank 3 and then the one
+  // in set 400, the second writeback of the sub-bank since the reset and so the second entry of its list of queued
+  // writebacks. Reads of sub-bank 1 take every slot of bank group 1 from before the visit of set 400 on, so that
+  // writeback waits in the sweep queue, and a LOOKUP of its line must still report it dirty. Reads of sub-bank 3 and
+  // a WRITE of the line follow. The reads take turns with those of sub-bank 1, but the WRITE must wait for the
+  // writeback however long the other reads go on, so that memory gets the data from before it.
+  localparam int unsigned FENCE_WRITE_ID = 20'h6F00;
+  localparam int FENCE_READS = 4;
+  localparam int FENCE_WAIT = 300;
+
+  task automatic second_queued_writeback();
+    request_t r;
+    int       txid;
+    int       probe_txid;
+    int       reads;
+    int       after_write;
+    bit       probe_sent;
+    bit       left_early;
+    longint   start;
+    $display("case: second queued writeback of sub-bank 3 (cycle %0d)", cycle);
+    watchdog_limit = cycle + 20000;
+    wait_phase(6, 150);
+    start = phase_start[6];
+    if (u_sb.writebacks[3] != 1)
+      fail($sformatf("cycle %0d: sub-bank 3 announced %0d writebacks before the reads, expected 1", cycle,
+                     u_sb.writebacks[3]));
+
+    // Read sub-bank 1 until the visit of set 400 has queued the writeback, then probe and write the line
+    probe_sent = 0;
+    left_early = 0;
+    probe_txid = -1;
+    reads = 0;
+    after_write = 0;
+    while (!probe_sent || u_sb.txid_busy(probe_txid) || after_write < FENCE_WAIT) begin
+      r = make_expect(OP_READ, ticket_line(1, 400 + reads % 10), 0, 0, 0, ticket_id(1, 400 + reads % 10),
+                      RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      reads++;
+      if (probe_sent)
+        after_write++;
+      if (!probe_sent && cycle >= start + 1000) begin
+        r = make_expect(OP_LOOKUP, ticket_line(3, 400), 0, 0, 0, 0, RSP_HIT, 3'd0, 2'd3, 1'b1, '0);
+        issue(r, F_NO_GAP, probe_txid);
+        for (int i = 0; i < FENCE_READS; i++) begin
+          r = make_expect(OP_READ, ticket_line(3, 30), 0, 0, 0, ticket_id(3, 30), RSP_READ_DATA, 3'd0, 2'd3, 1'b0,
+                          '0);
+          issue(r, F_NO_GAP, txid);
+        end
+        r = make_expect(OP_WRITE, ticket_line(3, 400), 0, 0, 0, FENCE_WRITE_ID, RSP_WRITE_ACK, 3'd0, 2'd3, 1'b0, '0);
+        issue(r, F_NO_GAP, txid);
+        probe_sent = 1;
+      end
+      if (u_sb.writebacks[3] != 1 && !left_early) begin
+        fail($sformatf("cycle %0d: the writeback of set 400 left the sweep queue while the reads went on", cycle));
+        left_early = 1;
+      end
+    end
+    $display("second queued writeback: %0d reads of sub-bank 1 held it until cycle %0d", reads, cycle);
+    wait_quiet(0, "second queued writeback");
+    expect_written_back(3, 30, "second queued writeback");
+    expect_written_back(3, 400, "second queued writeback");
+  endtask
+
+  // Writeback fence past waiting reads: a few reads of a sub-bank wait for outgoing buffers, taken by reads of
+  // sub-bank 2 with mdout held, when the pass of phase k decides the writeback of a dirty line of count 0 in it.
+  // WRITEs of the other sub-bank of the group take the slots of the group, so the writeback waits in the sweep queue
+  // behind the seven refreshes of a set visited just before, and a WRITE of the line joins the reads. The
+  // reads were queued before the writeback and go once the lines leave, but the WRITE must still wait for the
+  // writeback, so memory gets the data from before it. The writes can take a slot only every other cycle, the rate
+  // of mdin, so a slot that the WRITE of the line costs them goes to the sweep; the refreshes ahead absorb it. The
+  // waiting read of sub-bank 1 is refreshed as pending in set 0, and seven refreshes leave the eight sweep credits
+  // that the visit of the line's set needs.
+
+  localparam int FENCE_REFRESHES = 7;
+
+  // Fill ways of a set with clean lines of count 1, whose refreshes go ahead of the writeback
+  task automatic fill_fence_refreshes(input int bank, input int local_set);
+    request_t    r;
+    int          txid;
+    logic [39:0] line;
+    for (int way = 0; way < FENCE_REFRESHES; way++) begin
+      line = make_line(29'h1F20 + 29'(way), set_of_local(2'(bank), 9'(local_set)));
+      r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'(way), 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, line, 3'(way), 2'd2, 1'b0, 20'h6F40 + 8 * bank + way, RSP_FILL_ACK, 3'(way), 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+  endtask
+  localparam int FENCE_BUFFER_READS = 34;
+  localparam int FENCE_HOLD = 150;
+  localparam int FENCE_DRAIN = 600;
+
+  task automatic fence_other_write(input int bank, input int index);
+    request_t r;
+    int       txid;
+    if (bank == 1)
+      r = make_expect(OP_WRITE, ticket_line(1, 400 + index % 10), 0, 0, 0, FENCE_WRITE_ID + 16 + index % 16,
+                      RSP_WRITE_ACK, 3'd0, 2'd2, 1'b0, '0);
+    else
+      r = make_expect(OP_WRITE, ticket_line(3, 30), 0, 0, 0, FENCE_WRITE_ID + 16 + index % 16, RSP_WRITE_ACK, 3'd0,
+                      2'd3, 1'b0, '0);
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  task automatic fence_past_waiting_reads(input int k, input int bank, input int local_set, input int other_bank,
+                                          input int waiting_reads);
+    request_t r;
+    int       txid;
+    int       writes;
+    int       decided;
+    longint   start;
+    $display("case: writeback fence of sub-bank %0d past %0d waiting reads (cycle %0d)", bank, waiting_reads, cycle);
+    watchdog_limit = cycle + 20000;
+    while (phase_start.size() < k)
+      @(posedge core_clk);
+    start = next_boundary;
+    while (cycle < start - 1500)
+      @(posedge core_clk);
+    decided = u_sb.writebacks[bank];
+
+    // Take every outgoing buffer, then queue the reads of the line's sub-bank
+    withhold(LINK_MDOUT, 1);
+    for (int i = 0; i < FENCE_BUFFER_READS; i++) begin
+      r = make_expect(OP_READ, ticket_line(2, 100), 0, 0, 0, ticket_id(2, 100), RSP_READ_DATA, 3'd0, 2'd3, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    repeat (100) @(posedge core_clk);
+    for (int i = 0; i < waiting_reads; i++) begin
+      if (bank == 3)
+        r = make_expect(OP_READ, ticket_line(3, 30), 0, 0, 0, ticket_id(3, 30), RSP_READ_DATA, 3'd0, 2'd3, 1'b0, '0);
+      else
+        r = make_expect(OP_READ, sweep_run_line(0, 0), 0, 0, 0, 20'h7C00, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+
+    // Write the other sub-bank across the visit, write the line, then let the reads go while the writes go on
+    writes = 0;
+    while (cycle < start + 300) begin
+      fence_other_write(other_bank, writes);
+      writes++;
+    end
+    r = make_expect(OP_WRITE, ticket_line(bank, local_set), 0, 0, 0, FENCE_WRITE_ID + 4 + bank, RSP_WRITE_ACK, 3'd0,
+                    2'd3, 1'b0, '0);
+    issue(r, F_NO_GAP, txid);
+    repeat (FENCE_HOLD) begin
+      fence_other_write(other_bank, writes);
+      writes++;
+    end
+    withhold(LINK_MDOUT, 0);
+    repeat (FENCE_DRAIN) begin
+      fence_other_write(other_bank, writes);
+      writes++;
+    end
+    if (u_sb.writebacks[bank] != decided)
+      fail($sformatf("cycle %0d: the writeback of set %0d of sub-bank %0d left the sweep queue while the writes went on",
+                     cycle, local_set, bank));
+    $display("writeback fence of sub-bank %0d: %0d writes of sub-bank %0d held the writeback (cycle %0d)", bank, writes,
+             other_bank, cycle);
+    wait_quiet(0, "writeback fence past waiting reads");
+    expect_written_back(bank, local_set, "writeback fence past waiting reads");
   endtask
 
   // Requests checked by the shadow model
@@ -1169,6 +1403,7 @@ module llc_tb;
   endtask
 
   // Send 32 lines ahead of their WRITEs. The 32 incoming buffers must take them all and return every mdin credit.
+  // A 33rd line then finds no free buffer, so its beats must wait in the input FIFO with their credits.
   task automatic lines_ahead();
     request_t    r;
     int          txid;
@@ -1176,7 +1411,7 @@ module llc_tb;
     int unsigned id_base;
     $display("case: 32 lines ahead of their writes (cycle %0d)", cycle);
     id_base = next_data_id;
-    next_data_id += 32;
+    next_data_id += 33;
     for (int i = 0; i < 32; i++) begin
       data = line_data(id_base + i);
       u_mdin.push(data[255:0], 0, 0);
@@ -1187,7 +1422,15 @@ module llc_tb;
     repeat (100) @(posedge core_clk);
     if (u_mdin.credits != 8)
       fail($sformatf("cycle %0d: %0d mdin credits back with 32 lines sent ahead, expected 8", cycle, u_mdin.credits));
-    for (int i = 0; i < 32; i++) begin
+    data = line_data(id_base + 32);
+    u_mdin.push(data[255:0], 0, 0);
+    u_mdin.push(data[511:256], 0, 0);
+    while (u_mdin.pending() > 0)
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    if (u_mdin.credits != 6)
+      fail($sformatf("cycle %0d: %0d mdin credits back with 33 lines sent ahead, expected 6", cycle, u_mdin.credits));
+    for (int i = 0; i < 33; i++) begin
       r = make_expect(OP_WRITE, make_line(29'hA00 + 29'(i % 2), 11'(i / 2)), 0, 0, 0, id_base + i, RSP_WRITE_ACK,
                       3'(i % 2), 2'd2, 1'b0, '0);
       issue(r, F_NO_GAP | F_DATA_SENT, txid);
@@ -1477,6 +1720,7 @@ module llc_tb;
     u_sb.check_quiet("decay");
     check_request_counters("end");
     queued_writeback_case();
+    install_hit_line();
     hold_upper_line();
 
     // The pass of phase 3 in sub-bank 3 holds 1,908 lines against a base 31,616 cycles old, so it is not urgent.
@@ -1489,6 +1733,7 @@ module llc_tb;
 
     // Lines of phase 0 in sub-bank 0, looked up ahead of the next pass of phase 0
     fill_lookup_lines();
+    repeat_hits();
     urgent_lookup_case();
     u_sb.check_quiet("urgent pass");
     check_request_counters("urgent pass");
@@ -1538,13 +1783,15 @@ module llc_tb;
     $display("%0d lines of phase 3 filled in sub-bank 3 (cycle %0d)", lines.size(), cycle);
   endtask
 
-  // Pending command on an upper way: a clean line of count 0 and phase 3 in way 0 of a set of sub-bank 0, and the
-  // line of way 4 read while the pass of phase 3 in the next interval visits the set. The pass must drop way 0,
-  // because only way 4 has a demand command waiting.
+  // Pending command on an upper way: a clean line of count 0 and phase 3 in way 0 of a set of sub-banks 0 and 2,
+  // and the line of way 4 read while the pass of phase 3 in the next interval visits the set. The pass must drop
+  // way 0, because only way 4 has demand commands waiting: in each sub-bank a read that waits for an outgoing buffer
+  // and seven writes behind it, one in every entry of its pending table.
   localparam int UPPER_SET = 6;
+  localparam int PENDING_ENTRIES = 8;
 
-  function automatic logic [39:0] upper_line(input int way);
-    return make_line(29'h1D00 + 29'(way), set_of_local(2'd0, 9'(UPPER_SET)));
+  function automatic logic [39:0] upper_line(input int bank, input int way);
+    return make_line(29'h1D00 + 29'(way), set_of_local(2'(bank), 9'(UPPER_SET)));
   endfunction
 
   // Fill ways 0 to 4 of the set late in phase 3, after the pass of phase 3 has visited it, with M_CLEAN 0
@@ -1553,12 +1800,14 @@ module llc_tb;
     $display("case: pending upper way lines (cycle %0d)", cycle);
     ring_write(HOP_TOP, REG_M_CLEAN, 0);
     repeat (300) @(posedge core_clk);
-    shadow_request(OP_SETSTATE, preload_line(0, UPPER_SET), 0, F_HOLD, txid);
-    for (int w = 0; w < 5; w++) begin
-      install_line(upper_line(w), 2'd1, 1'b0);
-      if (u_sb.shadow[longint'(upper_line(w))].way != 3'(w))
-        fail($sformatf("cycle %0d: line %h filled into way %0d, expected way %0d", cycle, upper_line(w),
-                       u_sb.shadow[longint'(upper_line(w))].way, w));
+    for (int bank = 0; bank < 4; bank += 2) begin
+      shadow_request(OP_SETSTATE, preload_line(bank, UPPER_SET), 0, F_HOLD, txid);
+      for (int w = 0; w < 5; w++) begin
+        install_line(upper_line(bank, w), 2'd1, 1'b0);
+        if (u_sb.shadow[longint'(upper_line(bank, w))].way != 3'(w))
+          fail($sformatf("cycle %0d: line %h filled into way %0d, expected way %0d", cycle, upper_line(bank, w),
+                         u_sb.shadow[longint'(upper_line(bank, w))].way, w));
+      end
     end
     if (phase_start.size() != 8)
       fail($sformatf("cycle %0d: the lines of the pending upper way case were filled after phase 7", cycle));
@@ -1566,7 +1815,9 @@ module llc_tb;
     repeat (300) @(posedge core_clk);
   endtask
 
-  // Read the way 4 line with mdout held until a read waits in the demand queue, across the visit of the set
+  // Read the way 4 line with mdout held until a read waits in the demand queue, across the visit of the set. Then
+  // queue writes of the line behind it, and a read and writes of the line of sub-bank 2, which fill both demand
+  // queues. Writes hold no merge slot while they wait, which leaves the slots to the LOOKUP probes of sub-bank 3.
   task automatic hold_upper_line();
     int     txid;
     int     blocked;
@@ -1580,7 +1831,7 @@ module llc_tb;
     withhold(LINK_MDOUT, 1);
     blocked = 0;
     for (int i = 0; i < 60 && !blocked; i++) begin
-      shadow_request(OP_READ, upper_line(4), 0, 0, txid);
+      shadow_request(OP_READ, upper_line(0, 4), 0, 0, txid);
       repeat (6) @(posedge core_clk);
       repeat (40) begin
         if (!u_sb.txid_busy(txid))
@@ -1591,6 +1842,11 @@ module llc_tb;
     end
     if (!blocked)
       fail($sformatf("cycle %0d: reads of the way 4 line never blocked with mdout credits held", cycle));
+    for (int i = 1; i < PENDING_ENTRIES; i++)
+      shadow_request(OP_WRITE, upper_line(0, 4), 0, 0, txid);
+    shadow_request(OP_READ, upper_line(2, 4), 0, 0, txid);
+    for (int i = 1; i < PENDING_ENTRIES; i++)
+      shadow_request(OP_WRITE, upper_line(2, 4), 0, 0, txid);
     if (cycle >= start - 100)
       fail($sformatf("cycle %0d: the way 4 line was not waiting before the pass of phase 3 started", cycle));
 
@@ -1602,9 +1858,11 @@ module llc_tb;
   task automatic check_lower_drop();
     request_t r;
     int       txid;
-    r = make_expect(OP_READ, upper_line(0), 0, 0, 0, 0, RSP_READ_MISS, 3'd0, 2'd0, 1'b0, '0);
-    issue(r, F_HOLD, txid);
-    shadow_request(OP_READ, upper_line(4), 0, F_HOLD, txid);
+    for (int bank = 0; bank < 4; bank += 2) begin
+      r = make_expect(OP_READ, upper_line(bank, 0), 0, 0, 0, 0, RSP_READ_MISS, 3'd0, 2'd0, 1'b0, '0);
+      issue(r, F_HOLD, txid);
+      shadow_request(OP_READ, upper_line(bank, 4), 0, F_HOLD, txid);
+    end
     wait_quiet(0, "pending upper way");
   endtask
 
@@ -1872,6 +2130,47 @@ module llc_tb;
     wait_quiet(0, "queued writeback");
   endtask
 
+  // Line counts under repeated hits: a LOOKUP hit leaves its line valid and in its phase, so it must leave the count
+  // of the deadline rule alone. One line of phase 2 in sub-bank 1 takes 4,600 hits, which would put W of the next
+  // pass of phase 2 at 4,600 if a hit counted as a new line, and make the sweep urgent at once against a base
+  // 31,616 cycles old. LOOKUPs of the line in every cycle across the start of that pass must then be answered in
+  // six cycles.
+  localparam int REPEATED_HITS = 4600;
+  localparam int HIT_PROBES = 300;
+
+  function automatic logic [39:0] hit_line();
+    return make_line(29'h1E80, set_of_local(2'd1, 9'(200)));
+  endfunction
+
+  // Fill the line in phase 10, after the pass of phase 2 has visited its set
+  task automatic install_hit_line();
+    $display("case: line of repeated hits (cycle %0d)", cycle);
+    if (phase_start.size() != 11)
+      fail($sformatf("cycle %0d: the line of repeated hits is filled outside phase 10", cycle));
+    install_line(hit_line(), 2'd2, 1'b0);
+  endtask
+
+  task automatic repeat_hits();
+    int     txid;
+    longint start;
+    $display("case: repeated hits of one line (cycle %0d)", cycle);
+    for (int i = 0; i < REPEATED_HITS; i++)
+      shadow_request(OP_LOOKUP, hit_line(), 0, F_NO_GAP, txid);
+    wait_quiet(0, "repeated hits");
+    if (phase_start.size() > 14)
+      fail($sformatf("cycle %0d: the repeated hits ended after phase 14 started", cycle));
+    while (phase_start.size() < 14)
+      @(posedge core_clk);
+    start = next_boundary;
+    while (cycle < start - 20)
+      @(posedge core_clk);
+    for (int i = 0; i < HIT_PROBES; i++)
+      shadow_request(OP_LOOKUP, hit_line(), 0, F_NO_GAP | F_PROBE, txid);
+    wait_quiet(0, "hit probes");
+    $display("repeated hits: %0d LOOKUPs of sub-bank 1 across the start of the pass of phase 2 at cycle %0d, slowest %0d cycles",
+             HIT_PROBES, start, u_sb.latency_max_bank[1]);
+  endtask
+
   // Deadline rule under LOOKUPs: clean lines of phase 0 in way 0 of most sets of sub-bank 0 and in way 1 of half of
   // them. LOOKUPs of them in every cycle from the start of the next pass of phase 0 keep its visits out of the
   // pipeline. A LOOKUP hit leaves its line in phase 0, so W keeps every line that the pass has not visited, and the
@@ -2007,6 +2306,7 @@ module llc_tb;
 
   // Deadline rule: two phases each holding half of the valid lines, demand on every slot it can take
   task automatic test_deadline();
+    int     k;
     int     reads_before;
     logic [15:0] throttled;
     watchdog_limit = 65000;
@@ -2049,6 +2349,128 @@ module llc_tb;
     check_pass_counters("deadline");
     check_request_counters("deadline");
     u_sb.check_quiet("deadline");
+
+    // Sub-bank 3 at the next pass of phase 0 or 1, which find lines to set to I, then sub-bank 0 with short phases
+    k = phase_start.size();
+    while (k % 4 > 1)
+      k++;
+    aged_pass_case(3, k, 0);
+    aged_pass_case(0, phase_start.size() + 1, 1);
+  endtask
+
+  // Deadline rule by age alone: at the start of a pass, every line of the sub-bank is set to I while requests hold
+  // the pass back, so W falls to zero while the visits wait. With no line left the sweep must turn urgent when its
+  // base is R - G cycles old, and not before, and its urgent visits send no command. A count that missed the lines
+  // set to I ahead of the pass would turn it urgent 4 W cycles early. With phases of 4,480 cycles from the pass on,
+  // three more passes are queued behind it before then, each with its own base.
+  localparam int HOLD_SETTLE = 16;
+
+  function automatic logic [39:0] hold_line(input int bank, input int half);
+    return make_line(29'h1F40, set_of_local(2'(bank), 9'(256 * half + 17)));
+  endfunction
+
+  task automatic hold_pass_request(input int bank, input int half, output int txid);
+    request_t r;
+    r = make_expect(4'd7, hold_line(bank, half), 0, 0, 0, 0, RSP_ERROR, 3'd0, 2'd0, 1'b0, '0);
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  task automatic aged_pass_case(input int bank, input int k, input bit short_phases);
+    logic [39:0] lines [2][8][$];
+    int          txid;
+    int          bank_lines;
+    int          cleared;
+    int          held;
+    int          settled;
+    int          open_txids[$];
+    bit          watching;
+    longint      start;
+    longint      base;
+    longint      earliest;
+    longint      latest;
+    longint      delayed;
+    $display("case: pass of phase %0d in sub-bank %0d urgent by age alone (cycle %0d)", k % 4, bank, cycle);
+    watchdog_limit = cycle + 60000;
+
+    // Shorten the phases from the pass on
+    if (short_phases) begin
+      wait_phase(k - 1, 100);
+      ring_write(HOP_TOP, REG_PHASE_LEN, 16'd4480);
+      u_sb.shadow_p_min = 4480;
+    end
+
+    // List the lines of the sub-bank by tag macro pair and way
+    while (phase_start.size() < k)
+      @(posedge core_clk);
+    start = next_boundary;
+    base = phase_start[k - 4];
+    foreach (u_sb.shadow[key])
+      if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'(bank))
+        lines[local_of_set(11'(key)) / 256][u_sb.shadow[key].way].push_back(40'(key));
+    while (cycle < start - 20)
+      @(posedge core_clk);
+
+    // Hold the pass, then set every line to I. Each SETSTATE is followed by a request of the other macro pair, which
+    // its tag write does not hold back, and the next one goes to another set.
+    repeat (40)
+      hold_pass_request(bank, 0, txid);
+    cleared = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int way = 0; way < 8; way++)
+        foreach (lines[half][way][i]) begin
+          shadow_request(OP_SETSTATE, lines[half][way][i], 2'd0, F_NO_GAP, txid);
+          hold_pass_request(bank, 1 - half, txid);
+          cleared++;
+        end
+      repeat (3)
+        hold_pass_request(bank, 1 - half, txid);
+    end
+
+    // Hold the pass with requests of the first macro pair until one waits for an urgent visit. The urgent visits
+    // then take every cycle of the pipeline, so the check watches the oldest request that is still open rather than
+    // the answers.
+    bank_lines = 0;
+    foreach (u_sb.shadow[key])
+      if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'(bank))
+        bank_lines++;
+    earliest = base + longint'(RETENTION) - 128 - 4 * longint'(bank_lines);
+    latest = base + longint'(RETENTION) - 128 + 400;
+    $display("%0d lines of sub-bank %0d set to I by cycle %0d, %0d may still be valid; urgent from cycle %0d to %0d",
+             cleared, bank, cycle, bank_lines, earliest, latest);
+    delayed = -1;
+    held = 0;
+    settled = -1;
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge core_clk);
+        while (open_txids.size() > 0 && !u_sb.txid_busy(open_txids[0]))
+          void'(open_txids.pop_front());
+        if (settled >= 0 && delayed < 0 && open_txids.size() > 0 && u_sb.requests[open_txids[0]].sample_cycle >= 0 &&
+            cycle - u_sb.requests[open_txids[0]].sample_cycle > longint'(settled))
+          delayed = cycle;
+      end
+    join_none
+    while (delayed < 0 && cycle < latest) begin
+      hold_pass_request(bank, 0, txid);
+      open_txids.push_back(txid);
+      held++;
+      if (held == HOLD_SETTLE)
+        settled = u_sb.latency_last;
+    end
+    watching = 0;
+    wait_quiet(0, "pass urgent by age");
+    u_sb.check_quiet("pass urgent by age");
+    if (delayed < 0)
+      fail($sformatf("cycle %0d: %0d requests of sub-bank %0d held its pass of phase %0d, none delayed by cycle %0d",
+                     cycle, held, bank, k % 4, latest));
+    else if (delayed < earliest)
+      fail($sformatf("cycle %0d: request delayed at cycle %0d, %0d cycles into the pass, before the rule allows (cycle %0d)",
+                     cycle, delayed, delayed - start, earliest));
+    else
+      $display("pass urgent by age: requests answered after %0d cycles, one still open at cycle %0d, %0d cycles into the pass, %0d passes behind it",
+               settled, delayed, delayed - start, phase_start.size() - 1 - k);
+    check_request_counters("pass urgent by age");
   endtask
 
   // Every phase change queues a pass, so once the sweep has caught up, PASSES of every sub-bank late in a phase
@@ -2595,6 +3017,211 @@ module llc_tb;
     check_request_counters("many mrsp credits");
     u_sb.check_quiet("credits");
     full_demand_queue_case();
+    wide_tag_queue_case();
+    group_turn_case();
+    full_input_fifo_case();
+  endtask
+
+  // Input FIFO full in the middle of a line: with one beat of a line written into its buffer, a stream of READs of
+  // sub-banks 0 and 1 returns a line in every cycle, and returned lines hold the write ports of the line buffers, so
+  // the next eight beats stay in the 8-beat input FIFO. The bench sends whole lines first so that the FIFO fills with
+  // its write pointer, the count of beats since the reset, at 3. The lines go to WRITEs of sub-bank 2 afterwards,
+  // and each array write must carry its line as sent.
+  localparam int FIFO_READS = 48;
+  localparam int FIFO_TARGET = 3;
+
+  function automatic logic [39:0] fifo_read_line(input int index);
+    if (index % 2 == 0)
+      return queue_line(index / 2 % 8);
+    return make_line(29'h6E0 + 29'(index / 2 % 8), set_of_local(2'd1, 9'(200 + index / 2 % 8)));
+  endfunction
+
+  function automatic logic [39:0] fifo_write_line(input int index);
+    return make_line(29'h6F0 + 29'(index), set_of_local(2'd2, 9'(210 + index)));
+  endfunction
+
+  task automatic full_input_fifo_case();
+    request_t    r;
+    int          txid;
+    int          lines;
+    int          beats;
+    int unsigned id_base;
+    logic [511:0] data;
+    $display("case: input FIFO full in the middle of a line (cycle %0d)", cycle);
+
+    // Lines of sub-bank 1 to read and of sub-bank 2 to write
+    for (int i = 0; i < 8; i++) begin
+      r = make_expect(OP_LOOKUP, fifo_read_line(2 * i + 1), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, fifo_read_line(2 * i + 1), 3'd0, 2'd2, 1'b0, 20'h72C0 + i, RSP_FILL_ACK, 3'd0, 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_LOOKUP, fifo_write_line(i), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, fifo_write_line(i), 3'd0, 2'd2, 1'b0, 20'h72D0 + i, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0,
+                      '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "input FIFO lines");
+
+    // Send whole lines and the first beat of one more, so that eight beats later the pointer stands at 3
+    beats = u_mdin.sent - beats_at_reset;
+    lines = ((FIFO_TARGET - 1 - beats) % 8 + 8) % 8 / 2 + 1;
+    id_base = next_data_id;
+    next_data_id += lines + 4;
+    for (int i = 0; i < lines; i++) begin
+      data = line_data(id_base + i);
+      u_mdin.push(data[255:0], 0, 0);
+      if (i < lines - 1)
+        u_mdin.push(data[511:256], 0, 0);
+    end
+    while (u_mdin.pending() > 0)
+      @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+
+    // Queue the next eight beats, start the reads and let the beats go once the lines return in every cycle
+    u_mdin.paused = 1;
+    data = line_data(id_base + lines - 1);
+    u_mdin.push(data[511:256], 0, 0);
+    for (int i = lines; i < lines + 4; i++) begin
+      data = line_data(id_base + i);
+      u_mdin.push(data[255:0], 0, 0);
+      u_mdin.push(data[511:256], 0, 0);
+    end
+    fork
+      begin
+        repeat (24) @(posedge core_clk);
+        u_mdin.paused = 0;
+      end
+    join_none
+    for (int i = 0; i < FIFO_READS; i++) begin
+      r = make_expect(OP_READ, fifo_read_line(i), 0, 0, 0, i % 2 == 0 ? 20'h7200 + i / 2 % 8 : 20'h72C0 + i / 2 % 8,
+                      RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "input FIFO reads");
+
+    // Write the lines
+    for (int i = 0; i < lines + 4; i++) begin
+      r = make_expect(OP_WRITE, fifo_write_line(i), 0, 0, 0, id_base + i, RSP_WRITE_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP | F_DATA_SENT, txid);
+    end
+    wait_quiet(0, "input FIFO writes");
+    check_request_counters("input FIFO");
+  endtask
+
+  // Six READs each of sub-banks 0 and 2 wait for outgoing buffers with mdout held. Once the lines leave, both banks
+  // of group 0 have a read ready at every slot of the group, so they must take turns.
+  localparam int TURN_READS = 6;
+  localparam int TURN_RUN_LIMIT = 2;
+
+  function automatic logic [39:0] turn_line(input int index);
+    return make_line(29'h6D0 + 29'(index), set_of_local(2'd2, 9'(200 + index)));
+  endfunction
+
+  task automatic group_turn_case();
+    request_t r;
+    int       txid;
+    int       reads;
+    bit       blocked;
+    int       banks[$];
+    int       run;
+    int       longest;
+    int       guard;
+    $display("case: turns of sub-banks 0 and 2 in bank group 0 (cycle %0d)", cycle);
+    for (int i = 0; i < TURN_READS; i++) begin
+      r = make_expect(OP_LOOKUP, turn_line(i), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, turn_line(i), 3'd0, 2'd2, 1'b0, 20'h7280 + i, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "turn lines");
+
+    // Read sub-bank 0 until a read waits, then queue the other reads of both sub-banks
+    withhold(LINK_MDOUT, 1);
+    blocked = 0;
+    reads = 0;
+    while (!blocked && reads < 60) begin
+      r = make_expect(OP_READ, queue_line(reads % 8), 0, 0, 0, 20'h7200 + reads % 8, RSP_READ_DATA, 3'd0, 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      reads++;
+      repeat (6) @(posedge core_clk);
+      repeat (40) begin
+        if (!u_sb.txid_busy(txid))
+          break;
+        @(posedge core_clk);
+      end
+      blocked = u_sb.txid_busy(txid);
+    end
+    if (!blocked)
+      fail($sformatf("cycle %0d: reads of sub-bank 0 never waited with mdout credits held", cycle));
+    for (int i = 0; i < TURN_READS; i++) begin
+      r = make_expect(OP_READ, turn_line(i), 0, 0, 0, 20'h7280 + i, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      if (i < TURN_READS - 1) begin
+        r = make_expect(OP_READ, queue_line(i), 0, 0, 0, 20'h7200 + i, RSP_READ_DATA, 3'd0, 2'd2, 1'b0, '0);
+        issue(r, F_NO_GAP, txid);
+      end
+    end
+    repeat (40) @(posedge core_clk);
+
+    // Release the lines and note the bank of each group 0 read on the data-array port
+    withhold(LINK_MDOUT, 0);
+    guard = 0;
+    while (banks.size() < 2 * TURN_READS && guard < 2000) begin
+      @(posedge core_clk);
+      guard++;
+      if (da_cmd[31:30] == DA_READ && !da_cmd[28])
+        banks.push_back(int'(da_cmd[29:28]));
+    end
+    longest = 0;
+    run = 0;
+    foreach (banks[i]) begin
+      run = (i > 0 && banks[i] == banks[i - 1]) ? run + 1 : 1;
+      if (run > longest)
+        longest = run;
+    end
+    if (banks.size() < 2 * TURN_READS)
+      fail($sformatf("cycle %0d: only %0d reads of bank group 0 after the release", cycle, banks.size()));
+    else if (longest > TURN_RUN_LIMIT)
+      fail($sformatf("cycle %0d: %0d reads of one sub-bank in a row while both sub-banks of group 0 had reads ready",
+                     cycle, longest));
+    else
+      $display("reads of group 0 after the release: %0d in a row at most (cycle %0d)", longest, cycle);
+    wait_quiet(0, "group turns");
+    check_request_counters("group turns");
+  endtask
+
+  // SETSTATEs and LOOKUPs of one line, back to back: each SETSTATE writes the tag row, which holds the next request
+  // of its set for three cycles, so the request queue of sub-bank 0 fills and every request passes through its
+  // entries. The line's tag sets every bit, which every entry must keep.
+  localparam int WIDE_TAG_PAIRS = 24;
+
+  function automatic logic [39:0] wide_tag_line();
+    return make_line(29'h1FFFFFFF, set_of_local(2'd0, 9'(220)));
+  endfunction
+
+  task automatic wide_tag_queue_case();
+    request_t r;
+    int       txid;
+    $display("case: tag with every bit set through the request queue (cycle %0d)", cycle);
+    r = make_expect(OP_LOOKUP, wide_tag_line(), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    issue(r, F_NO_GAP, txid);
+    r = make_expect(OP_FILL, wide_tag_line(), 3'd0, 2'd2, 1'b0, 20'h7240, RSP_FILL_ACK, 3'd0, 2'd2, 1'b0, '0);
+    issue(r, F_HOLD, txid);
+    for (int i = 0; i < WIDE_TAG_PAIRS; i++) begin
+      r = make_expect(OP_SETSTATE, wide_tag_line(), 0, 2'd2, 0, 0, RSP_STATE_ACK, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_LOOKUP, wide_tag_line(), 0, 0, 0, 0, RSP_HIT, 3'd0, 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "tag with every bit set");
+    check_request_counters("tag with every bit set");
   endtask
 
   // Demand commands that one bank may queue in the data path, one for each demand credit of its sub-bank
