@@ -44,6 +44,15 @@ The core clock takes its period from ``+period_ns``. The ring clock runs at
 10 ns with an offset of 3.7 ns, so its edges never meet the core edges. Both
 resets are asserted and released between clock edges.
 
+Every task of ``llc_tb`` except ``start_slice`` carries the metacomment
+``/*verilator no_inline_task*/``, so Verilator compiles it as a C++ function
+of its own. When the tasks were inlined, they formed one run coroutine of
+25.6 MB of C++, whose compile took 34 minutes. A new task must carry the
+metacomment too. Verilator does not order the writes of a task that is not
+inlined, so such a task must never drive a port of the slice that reaches
+combinational logic. ``start_slice`` drives ``scan_en`` and ``scan_in`` and
+stays inline for that reason.
+
 Data-array model
 ~~~~~~~~~~~~~~~~
 

@@ -2,6 +2,13 @@
 module llc_tb;
   import llc_tb_pkg::*;
 
+  // Every task except start_slice is marked no_inline_task, so that it compiles to a C++ function of its own.
+  // Inlined, the tasks made one run coroutine of 25 MB whose compile took over half an hour. Verilator does not
+  // order the writes of a task that is not inlined. These tasks write bench state, which only clocked blocks and
+  // other processes read, and rst_n and ring_rst_n, which reach only the reset synchronizers of the slice, so
+  // IMPURE is switched off.
+  /* verilator lint_off IMPURE */
+
   // Clocks and resets
   logic         core_clk;
   logic         ring_clk;
@@ -313,6 +320,7 @@ module llc_tb;
 
   // Wait for the start of phase number k since the last core reset, plus an offset
   task automatic wait_phase(input int k, input int offset);
+    /*verilator no_inline_task*/
     if (phase_uncertain)
       fail($sformatf("cycle %0d: the phase timeline is not known, wait for phase %0d", cycle, k));
     while (phase_start.size() <= k)
@@ -323,10 +331,12 @@ module llc_tb;
 
   // Resets
   task automatic set_core_state(input int state);
+    /*verilator no_inline_task*/
     u_ring.core_state = state;
   endtask
 
   task automatic forget_traffic();
+    /*verilator no_inline_task*/
     u_sb.core_reset();
     u_array.clear_rows();
     array_reads.delete();
@@ -341,6 +351,7 @@ module llc_tb;
 
   // Assert rst_n between two edges and hold it; returns after the release
   task automatic pulse_core_reset(input int low_cycles, input bit exact_far_credits);
+    /*verilator no_inline_task*/
     @(posedge core_clk);
     #(period_ns * (0.15 + 0.7 * real'($urandom % 100) / 100.0));
     rst_n = 1'b0;
@@ -374,6 +385,7 @@ module llc_tb;
 
   // Wait for the slice to take requests after a core reset
   task automatic wait_ready();
+    /*verilator no_inline_task*/
     int guard;
     guard = 0;
     while (u_mreq.credits == 0 || u_mdin.credits == 0) begin
@@ -388,11 +400,13 @@ module llc_tb;
 
   // The ring refuses frames until the core side has its configuration back
   task automatic settle_ring_after_reset();
+    /*verilator no_inline_task*/
     repeat (400) @(posedge core_clk);
     set_core_state(0);
   endtask
 
-  // Bring the slice out of its first reset
+  // Bring the slice out of its first reset. This task stays inline because scan_en and scan_in reach
+  // combinational logic in the slice.
   task automatic start_slice();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -413,6 +427,7 @@ module llc_tb;
 
   // Link policies
   task automatic far_end_policy(input int link, input int credits, input int delay_min, input int delay_max);
+    /*verilator no_inline_task*/
     case (link)
       LINK_MRSP:   begin u_mrsp.initial_credits = credits; u_mrsp.delay_min = delay_min; u_mrsp.delay_max = delay_max; end
       LINK_MDOUT:  begin u_mdout.initial_credits = credits; u_mdout.delay_min = delay_min; u_mdout.delay_max = delay_max; end
@@ -424,6 +439,7 @@ module llc_tb;
   endtask
 
   task automatic withhold(input int link, input bit hold);
+    /*verilator no_inline_task*/
     case (link)
       LINK_MRSP:   u_mrsp.withhold = hold;
       LINK_MDOUT:  u_mdout.withhold = hold;
@@ -436,6 +452,7 @@ module llc_tb;
 
   // Give credits back after a while, from a thread of its own
   task automatic release_later(input int link, input int cycles);
+    /*verilator no_inline_task*/
     fork
       begin
         repeat (cycles) @(posedge core_clk);
@@ -453,6 +470,7 @@ module llc_tb;
   localparam int F_DATA_SENT = 32;
 
   task automatic issue(input request_t r, input int flags, output int txid);
+    /*verilator no_inline_task*/
     int          guard;
     int          tag;
     logic [511:0] data;
@@ -565,6 +583,7 @@ module llc_tb;
 
   // Wait until every request is answered and every line has left
   task automatic wait_quiet(input int idle, input string where);
+    /*verilator no_inline_task*/
     int guard;
     guard = 0;
     while (u_mreq.pending() > 0 || u_mdin.pending() > 0 || u_sb.outstanding > 0 || u_sb.claims.size() > 0 ||
@@ -582,11 +601,13 @@ module llc_tb;
 
   // Ring helpers
   task automatic ring_write(input int hop, input logic [7:0] addr, input logic [15:0] value);
+    /*verilator no_inline_task*/
     bit error;
     u_ring.write(hop, addr, value, error);
   endtask
 
   task automatic ring_read(input int hop, input logic [7:0] addr, output logic [15:0] value);
+    /*verilator no_inline_task*/
     bit error;
     u_ring.read(hop, addr, value, error);
     if (error)
@@ -595,6 +616,7 @@ module llc_tb;
 
   // Compare a counter read over the ring with an expected value
   task automatic expect_counter(input int hop, input logic [7:0] addr, input int expected, input string what);
+    /*verilator no_inline_task*/
     logic [15:0] value;
     ring_read(hop, addr, value);
     if (value != 16'(expected))
@@ -603,6 +625,7 @@ module llc_tb;
 
   // Let the ring-side copies of the counters catch up
   task automatic settle_counters();
+    /*verilator no_inline_task*/
     repeat (30) @(posedge ring_clk);
   endtask
 
@@ -613,6 +636,7 @@ module llc_tb;
   int           ring_steps[$];
 
   task automatic run_vectors(input string name);
+    /*verilator no_inline_task*/
     string       file;
     logic [127:0] st;
     logic [3:0]  kind;
@@ -731,6 +755,7 @@ module llc_tb;
 
   // Ring frames of the vectors go out back to back and are checked when they return
   task automatic collect_ring();
+    /*verilator no_inline_task*/
     logic [127:0] st;
     logic [46:0]  frame;
     int           step;
@@ -751,6 +776,7 @@ module llc_tb;
 
   // Send the data of the next WRITE and FILL steps ahead of their requests
   task automatic push_data_ahead(input int first);
+    /*verilator no_inline_task*/
     logic [127:0] st;
     logic [511:0] data;
     int           start;
@@ -770,6 +796,7 @@ module llc_tb;
 
   // Fill consecutive sets, one LOOKUP and one FILL for each line
   task automatic run_block(input logic [127:0] st);
+    /*verilator no_inline_task*/
     logic [10:0] first_set;
     int          sets;
     int          ways;
@@ -808,6 +835,7 @@ module llc_tb;
 
   // READ or WRITE every line of a filled block, back to back
   task automatic run_stream(input logic [127:0] st);
+    /*verilator no_inline_task*/
     logic [3:0]  op;
     logic [10:0] first_set;
     int          sets;
@@ -841,6 +869,7 @@ module llc_tb;
 
   // Counts that the bench observes itself
   task automatic check_count(input logic [127:0] st);
+    /*verilator no_inline_task*/
     int bank;
     int what;
     int expected;
@@ -861,6 +890,7 @@ module llc_tb;
 
   // Measurement windows
   task automatic mark(input int what);
+    /*verilator no_inline_task*/
     case (what)
       1: begin
         lookup_window = 1;
@@ -915,6 +945,7 @@ module llc_tb;
   // Refresh commands per cycle while all four passes have work: from the last bank's first refresh to the first
   // bank's last one
   task automatic report_refresh_rate();
+    /*verilator no_inline_task*/
     longint first;
     longint last;
     int     middle;
@@ -949,6 +980,7 @@ module llc_tb;
 
   // Uncontended latency of every sub-bank
   task automatic report_latency();
+    /*verilator no_inline_task*/
     int worst;
     worst = 0;
     for (int b = 0; b < 4; b++) begin
@@ -964,6 +996,7 @@ module llc_tb;
 
   // End of a run
   task automatic finish_run();
+    /*verilator no_inline_task*/
     if (figure_lookups >= 0.0)
       $display("FIGURE lookups_per_cycle %0.3f", figure_lookups);
     if (figure_in >= 0.0)
@@ -984,6 +1017,7 @@ module llc_tb;
 
   // Default far ends: prompt credits, enough for full rate
   task automatic default_links();
+    /*verilator no_inline_task*/
     far_end_policy(LINK_MRSP, 12, 1, 3);
     far_end_policy(LINK_MDOUT, 8, 1, 3);
     far_end_policy(LINK_MEMREQ, 4, 1, 6);
@@ -993,6 +1027,7 @@ module llc_tb;
 
   // Random far ends for the random runs
   task automatic random_links();
+    /*verilator no_inline_task*/
     far_end_policy(LINK_MRSP, 1 + $urandom % 12, $urandom % 3, $urandom % 24);
     far_end_policy(LINK_MDOUT, 2 + $urandom % 8, $urandom % 3, $urandom % 16);
     far_end_policy(LINK_MEMREQ, 1 + $urandom % 4, $urandom % 3, $urandom % 16);
@@ -1006,6 +1041,7 @@ module llc_tb;
 
   // Directed request cases from the model
   task automatic test_directed();
+    /*verilator no_inline_task*/
     watchdog_limit = 60000;
     run_vectors("directed");
     report_latency();
@@ -1014,6 +1050,7 @@ module llc_tb;
 
   // Sustained workload at one request per cycle
   task automatic test_workload();
+    /*verilator no_inline_task*/
     watchdog_limit = 40000;
     data_lead = 24;
     run_vectors("workload");
@@ -1022,12 +1059,14 @@ module llc_tb;
 
   // Random mixes with random link timing
   task automatic test_random(input string name);
+    /*verilator no_inline_task*/
     watchdog_limit = 200000;
     run_vectors(name);
   endtask
 
   // Write and read streams
   task automatic test_stream();
+    /*verilator no_inline_task*/
     watchdog_limit = 60000;
     $display("stream: the cache starts empty; 2,048 clean lines (two ways of sets 0 to 1,023) are filled before the streams");
     run_vectors("stream");
@@ -1036,6 +1075,7 @@ module llc_tb;
 
   // Passes with no demand
   task automatic test_refresh();
+    /*verilator no_inline_task*/
     watchdog_limit = 60000;
     run_vectors("refresh");
     ticket_rotation_case();
@@ -1055,6 +1095,7 @@ module llc_tb;
   endfunction
 
   task automatic fill_ticket_line(input int bank, input int local_set, input bit dirty);
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     r = make_expect(OP_LOOKUP, ticket_line(bank, local_set), 0, 0, 0, 0, RSP_MISS, 3'd0, 2'd0, 1'b0, '0);
@@ -1067,6 +1108,7 @@ module llc_tb;
 
   // Check that a pass wrote a line back with its own data
   task automatic expect_written_back(input int bank, input int local_set, input string where);
+    /*verilator no_inline_task*/
     longint key;
     key = longint'(ticket_line(bank, local_set));
     if (!u_sb.memory.exists(key) || u_sb.memory[key] != line_data(ticket_id(bank, local_set)))
@@ -1085,6 +1127,7 @@ module llc_tb;
   endfunction
 
   task automatic fill_sweep_run_line(input int local_set, input int way);
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     r = make_expect(OP_LOOKUP, sweep_run_line(local_set, way), 0, 0, 0, 0, RSP_MISS, 3'(way), 2'd0, 1'b0, '0);
@@ -1096,6 +1139,7 @@ module llc_tb;
   endtask
 
   task automatic check_sweep_run();
+    /*verilator no_inline_task*/
     int row;
     int missed;
     missed = 0;
@@ -1116,6 +1160,7 @@ module llc_tb;
   // Sub-bank 2 writes back first, which leaves the rotation pointing at bank 3, so sub-bank 1 must then be served
   // after banks 3 and 0, which hold their tickets, are passed over.
   task automatic ticket_rotation_case();
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     int       reads;
@@ -1212,6 +1257,7 @@ module llc_tb;
   localparam int FENCE_WAIT = 300;
 
   task automatic second_queued_writeback();
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     int       probe_txid;
@@ -1278,6 +1324,7 @@ module llc_tb;
 
   // Fill ways of a set with clean lines of count 1, whose refreshes go ahead of the writeback
   task automatic fill_fence_refreshes(input int bank, input int local_set);
+    /*verilator no_inline_task*/
     request_t    r;
     int          txid;
     logic [39:0] line;
@@ -1296,6 +1343,7 @@ module llc_tb;
   localparam int FENCE_DRAIN = 600;
 
   task automatic fence_other_write(input int bank, input int index);
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     if (bank == 1)
@@ -1309,6 +1357,7 @@ module llc_tb;
 
   task automatic fence_past_waiting_reads(input int k, input int bank, input int local_set, input int other_bank,
                                           input int waiting_reads);
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     int       writes;
@@ -1371,6 +1420,7 @@ module llc_tb;
 
   task automatic shadow_request(input logic [3:0] op, input logic [39:0] line, input logic [1:0] state,
                                 input int flags, output int txid);
+    /*verilator no_inline_task*/
     request_t r;
     int unsigned id;
     id = 0;
@@ -1385,6 +1435,7 @@ module llc_tb;
 
   // Fill one line whose set has a free way; the shadow model learns it
   task automatic install_line(input logic [39:0] line, input logic [1:0] state, input logic dirty);
+    /*verilator no_inline_task*/
     int       txid;
     logic [2:0] way;
     request_t r;
@@ -1405,6 +1456,7 @@ module llc_tb;
   // Send 32 lines ahead of their WRITEs. The 32 incoming buffers must take them all and return every mdin credit.
   // A 33rd line then finds no free buffer, so its beats must wait in the input FIFO with their credits.
   task automatic lines_ahead();
+    /*verilator no_inline_task*/
     request_t    r;
     int          txid;
     logic [511:0] data;
@@ -1440,6 +1492,7 @@ module llc_tb;
 
   // Cancel the reservations that shadow LOOKUPs made by missing
   task automatic cancel_reservations();
+    /*verilator no_inline_task*/
     int          txid;
     logic [39:0] line;
     logic [2:0]  way;
@@ -1454,6 +1507,7 @@ module llc_tb;
 
   // Ring counters against what the bench saw since the last core reset
   task automatic check_request_counters(input string where);
+    /*verilator no_inline_task*/
     settle_counters();
     expect_counter(HOP_TOP, REG_REQUESTS, u_mreq.sent - requests_at_reset, {where, ": REQUESTS"});
     for (int b = 0; b < 4; b++) begin
@@ -1465,6 +1519,7 @@ module llc_tb;
 
   // Pass counters against the commands seen; call it only when no pass runs
   task automatic check_pass_counters(input string where);
+    /*verilator no_inline_task*/
     settle_counters();
     for (int b = 0; b < 4; b++) begin
       expect_counter(b + 1, REG_REFRESHES, u_array.commands[b][DA_REFRESH],
@@ -1513,6 +1568,7 @@ module llc_tb;
 
   // Cancel every miss before the next round, so that no LOOKUP goes out while a miss of its line holds a way
   task automatic keep_looking(input int period);
+    /*verilator no_inline_task*/
     int txid;
     int txids[$];
     lookups_running = 1;
@@ -1536,6 +1592,7 @@ module llc_tb;
 
   // Keep the demand queue of a bank blocked: hold mdout credits and read until a read cannot issue
   task automatic block_demand_queue(input int bank);
+    /*verilator no_inline_task*/
     int txids[$];
     int txid;
     int blocked;
@@ -1567,6 +1624,7 @@ module llc_tb;
 
   // Retention run: LOOKUPs alone, writes queued across their visit, passes with credits held
   task automatic test_decay();
+    /*verilator no_inline_task*/
     int          txid;
     longint      b5;
     int          writebacks_before [4];
@@ -1743,6 +1801,7 @@ module llc_tb;
   // holds a line in the sets of the count 0 lines, of the fence line and of the dirty lines of sets 103 and 107. The data of each
   // FILL goes out eight FILLs ahead, so that no FILL waits for its line at the head of the request FIFO.
   task automatic fill_phase_lines(input int ways, input logic [28:0] tag_base);
+    /*verilator no_inline_task*/
     localparam int LEAD = 8;
     request_t    r;
     int          txid;
@@ -1796,6 +1855,7 @@ module llc_tb;
 
   // Fill ways 0 to 4 of the set late in phase 3, after the pass of phase 3 has visited it, with M_CLEAN 0
   task automatic install_upper_lines();
+    /*verilator no_inline_task*/
     int txid;
     $display("case: pending upper way lines (cycle %0d)", cycle);
     ring_write(HOP_TOP, REG_M_CLEAN, 0);
@@ -1819,6 +1879,7 @@ module llc_tb;
   // queue writes of the line behind it, and a read and writes of the line of sub-bank 2, which fill both demand
   // queues. Writes hold no merge slot while they wait, which leaves the slots to the LOOKUP probes of sub-bank 3.
   task automatic hold_upper_line();
+    /*verilator no_inline_task*/
     int     txid;
     int     blocked;
     longint start;
@@ -1856,6 +1917,7 @@ module llc_tb;
 
   // Read way 0 back, which the pass must have dropped, and way 4, which it must have kept
   task automatic check_lower_drop();
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     for (int bank = 0; bank < 4; bank += 2) begin
@@ -1868,6 +1930,7 @@ module llc_tb;
 
   // Send LOOKUPs to sub-bank 3 in every cycle across the start of the pass of phase 3, each answered in 6 cycles
   task automatic probe_phase_lines();
+    /*verilator no_inline_task*/
     request_t    r;
     int          txid;
     int          local_set;
@@ -1892,6 +1955,7 @@ module llc_tb;
 
   // PHASE read over the ring, away from the boundary
   task automatic check_phase_register(input int k, input int offset, input int expected);
+    /*verilator no_inline_task*/
     logic [15:0] value;
     wait_phase(k, offset);
     ring_read(HOP_TOP, REG_PHASE, value);
@@ -1922,6 +1986,7 @@ module llc_tb;
   initial race_line_count = 0;
 
   task automatic demand_stream(input longint stop_cycle);
+    /*verilator no_inline_task*/
     localparam int LEAD = 8;
     int          txid;
     int          i;
@@ -1974,6 +2039,7 @@ module llc_tb;
   // after it must wait for it, the fence line's WRITE among them. The scoreboard fails a writeback that carries the
   // data of that WRITE.
   task automatic fence_race(input int bank, input int k);
+    /*verilator no_inline_task*/
     longint start;
     int     txid;
     while (phase_start.size() < k)
@@ -2015,6 +2081,7 @@ module llc_tb;
   endfunction
 
   task automatic install_held_line();
+    /*verilator no_inline_task*/
     int txid;
     $display("case: queued writeback line (cycle %0d)", cycle);
     ring_write(HOP_TOP, REG_N_DIRTY, 0);
@@ -2028,6 +2095,7 @@ module llc_tb;
 
   // Send one request while the demand stream pauses, so that it is not starved of mreq
   task automatic probe(input request_t r, output int txid);
+    /*verilator no_inline_task*/
     stream_pause = 1;
     issue(r, 0, txid);
     stream_pause = 0;
@@ -2035,6 +2103,7 @@ module llc_tb;
 
   // A line must be reported dirty, and its way refused to a FILL, until its writeback has left the sweep queue
   task automatic queued_writeback_case();
+    /*verilator no_inline_task*/
     request_t    r;
     int          txid;
     int          txids[$];
@@ -2144,6 +2213,7 @@ module llc_tb;
 
   // Fill the line in phase 10, after the pass of phase 2 has visited its set
   task automatic install_hit_line();
+    /*verilator no_inline_task*/
     $display("case: line of repeated hits (cycle %0d)", cycle);
     if (phase_start.size() != 11)
       fail($sformatf("cycle %0d: the line of repeated hits is filled outside phase 10", cycle));
@@ -2151,6 +2221,7 @@ module llc_tb;
   endtask
 
   task automatic repeat_hits();
+    /*verilator no_inline_task*/
     int     txid;
     longint start;
     $display("case: repeated hits of one line (cycle %0d)", cycle);
@@ -2187,6 +2258,7 @@ module llc_tb;
   // Fill the lines in phase 12, a batch of LOOKUPs to different sets and then their FILLs, so that the misses never
   // hold more than the 16 reservations of the sub-bank
   task automatic fill_lookup_lines();
+    /*verilator no_inline_task*/
     int          txids[$];
     logic [39:0] batch[$];
     int          txid;
@@ -2236,6 +2308,7 @@ module llc_tb;
 
   // Look the lines up in every cycle from 20 cycles before phase 16 until the first delayed answer
   task automatic urgent_lookup_case();
+    /*verilator no_inline_task*/
     int     txid;
     int     index;
     int     bank_lines;
@@ -2286,6 +2359,7 @@ module llc_tb;
 
   // Demand rate per window, from the data beats on the pins
   task automatic report_demand(input longint stop_cycle, input int window, input string what);
+    /*verilator no_inline_task*/
     int     beats_in;
     int     beats_out;
     int     throttled;
@@ -2306,6 +2380,7 @@ module llc_tb;
 
   // Deadline rule: two phases each holding half of the valid lines, demand on every slot it can take
   task automatic test_deadline();
+    /*verilator no_inline_task*/
     int     k;
     int     reads_before;
     logic [15:0] throttled;
@@ -2370,12 +2445,14 @@ module llc_tb;
   endfunction
 
   task automatic hold_pass_request(input int bank, input int half, output int txid);
+    /*verilator no_inline_task*/
     request_t r;
     r = make_expect(4'd7, hold_line(bank, half), 0, 0, 0, 0, RSP_ERROR, 3'd0, 2'd0, 1'b0, '0);
     issue(r, F_NO_GAP, txid);
   endtask
 
   task automatic aged_pass_case(input int bank, input int k, input bit short_phases);
+    /*verilator no_inline_task*/
     logic [39:0] lines [2][8][$];
     int          txid;
     int          bank_lines;
@@ -2477,6 +2554,7 @@ module llc_tb;
   // equals the phase changes so far. A dropped phase change leaves it short for good. The phases are made long,
   // so that the sweep catches up within a few of them.
   task automatic check_no_dropped_pass(input int tries);
+    /*verilator no_inline_task*/
     logic [15:0] passes [4];
     int          k;
     bit          caught_up;
@@ -2503,6 +2581,7 @@ module llc_tb;
 
   // Full cache under a write stream: how far the passes throttle demand
   task automatic test_fullcache();
+    /*verilator no_inline_task*/
     logic [15:0] throttled;
     watchdog_limit = 160000;
     shadow_fill = 1;
@@ -2534,6 +2613,7 @@ module llc_tb;
 
   // Resets alone in mid-traffic, and the ring during a core reset
   task automatic test_reset();
+    /*verilator no_inline_task*/
     int          id;
     int          ids[$];
     logic [46:0] frame;
@@ -2660,6 +2740,7 @@ module llc_tb;
   // Ring resets that meet the configuration handshake in flight: inside a long core reset, where the ring side
   // waits for an acknowledge that cannot come, and a few ring cycles after a write of PHASE_LEN
   task automatic test_ring_reset_in_transfer();
+    /*verilator no_inline_task*/
     int          ids[$];
     logic [46:0] frame;
     int          txid;
@@ -2754,6 +2835,7 @@ module llc_tb;
   endfunction
 
   task automatic counters_across_core_reset();
+    /*verilator no_inline_task*/
     request_t    r;
     int          txid;
     int          hop;
@@ -2859,6 +2941,7 @@ module llc_tb;
   endfunction
 
   task automatic counters_after_long_core_reset();
+    /*verilator no_inline_task*/
     request_t    r;
     int          txid;
     int          hop;
@@ -2973,6 +3056,7 @@ module llc_tb;
   initial issuing = 0;
 
   task automatic test_credits();
+    /*verilator no_inline_task*/
     int          txid;
     int          received_before;
     request_t    r;
@@ -3041,6 +3125,7 @@ module llc_tb;
   endfunction
 
   task automatic full_input_fifo_case();
+    /*verilator no_inline_task*/
     request_t    r;
     int          txid;
     int          lines;
@@ -3122,6 +3207,7 @@ module llc_tb;
   endfunction
 
   task automatic group_turn_case();
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     int       reads;
@@ -3206,6 +3292,7 @@ module llc_tb;
   endfunction
 
   task automatic wide_tag_queue_case();
+    /*verilator no_inline_task*/
     request_t r;
     int       txid;
     $display("case: tag with every bit set through the request queue (cycle %0d)", cycle);
@@ -3235,6 +3322,7 @@ module llc_tb;
   // Eight READs of sub-bank 0 wait in its demand queue and hold every demand credit of the sub-bank. Requests that
   // need no demand credit must still be answered, ahead of the READ_DATA of those reads.
   task automatic full_demand_queue_case();
+    /*verilator no_inline_task*/
     request_t    r;
     request_t    probes[$];
     int          txid;
@@ -3328,6 +3416,7 @@ module llc_tb;
 
   // Ring register rules
   task automatic test_ring_rules();
+    /*verilator no_inline_task*/
     int          first;
     logic [46:0] frame;
     int          ids[$];
@@ -3400,6 +3489,7 @@ module llc_tb;
   // A frame that a node passes on, or a read that it answers, changes none of its registers. The reads of INJECT
   // that check this carry 0xFFFF, which no node takes as a write, and the model predicts every answer.
   task automatic ring_passing_frames();
+    /*verilator no_inline_task*/
     logic [46:0] frame;
     int          ids[$];
     $display("case: ring frames that change nothing (cycle %0d)", cycle);
