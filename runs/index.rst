@@ -595,6 +595,28 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      -
      - `ninth pass <ninth_pass.rst>`_
+   * - ts-p8 (sign-ts-11)
+     - ``tag_subbank``
+     - frozen RTL, ECO again with endpoint hold cells, full sign-off run: SIGNOFF OPEN (sdc, its pending row)
+     - +10.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,408 + 6,742
+     - 24,472
+     - `tenth pass <tenth_pass.rst>`_
+   * - dp-p8 (sign-dp-9)
+     - ``data_path``
+     - frozen RTL, ECO again with the fixed extraction and endpoint hold cells, full sign-off run: SIGNOFF PASS
+     - +9.3
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 7,299 + 1,873
+     - 50,174
+     - `tenth pass <tenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;
