@@ -682,7 +682,7 @@ its config, and every job keeps its log in ``build/ci/``.
    * - job
      - runs
    * - ``function``
-     - ``signoff run signoff/llc_top.toml --only lock,design,bench,mutants``
+     - ``signoff run signoff/llc_top.toml --only lock,design,bench,mutants,coverage``
    * - ``fourstate``
      - ``scripts/check_fourstate.sh``
    * - ``tag_subbank_synth``, ``tag_subbank_floorplan``
@@ -706,8 +706,8 @@ A job fails on a non-zero exit code. A sign-off job also fails when its last
 line is not ``SIGNOFF PASS``, ``SIGNOFF OPEN`` or ``SIGNOFF PARTIAL``. A job
 whose inputs were not built is reported as ``skipped`` and counts as failed.
 The run ends with a table of every job, its result and its wall time, and
-exits with 1 when any job did not pass. A whole run takes about 15 minutes on
-15 cores, set by the ``function`` job.
+exits with 1 when any job did not pass. A whole run takes about 8 minutes on
+15 cores, set by the sub-bank's flow and early sign-off jobs.
 
 The top's own flow reads the partitions as Liberty cells from their abstracts,
 which need placed partitions. CI instead elaborates the partitions' RTL as
