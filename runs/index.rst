@@ -617,6 +617,17 @@ from route-3 on from the second, where hold is after repair.
      - 7,299 + 1,873
      - 50,174
      - `tenth pass <tenth_pass.rst>`_
+   * - top-p10
+     - ``llc_top``
+     - frozen RTL, placed and routed on the sub-bank's final views and the data path's views of the ninth pass; detailed routing stalled in its fourth iteration when the session ended
+     - +129.1 (flow, placed)
+     - 0
+     - -16.8 (flow, placed)
+     - 0
+     - 45 router (iteration 3)
+     - 158,608 (die)
+     -
+     - `tenth pass <tenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

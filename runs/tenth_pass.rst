@@ -98,7 +98,7 @@ first SIGNOFF PASS on the frozen RTL.
      - SIGNOFF OPEN: 26 passed, open: sdc
      - SIGNOFF PASS: 27 passed
    * - mutants caught, control
-     - 29 of 30 (1 proved equivalent), 19 of 20
+     - 29 of 30 (1 more proved equivalent), 19 of 20
      - 30 of 30, 18 of 20
    * - lines, branches covered
      - 99.32%, 99.16%
@@ -120,3 +120,54 @@ first SIGNOFF PASS on the frozen RTL.
      - 21 minutes
 
 Both runs wrote their figures into ``runs/signoff.csv`` (``--record``).
+
+The top
+-------
+
+The top (top-p10) was started at 07:38, while the data path's ECO was still
+running, so that its routing could end within the pass. Its stages through
+routing therefore ran on the data path's views of the ninth pass's ECO. The
+new ECO changed only the data path's data inputs (hold cells), and its
+abstract LEF is unchanged; the sub-bank's views were final. The stages were
+run through the flow's own targets, outside the Makefile's stage rules, and
+``make`` would build the top again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement (6 minutes)
+     - setup +129.1 ps, hold -16.8 ps (flow, estimated wires)
+   * - clock tree
+     - 318 register groups from 810.5 to 874.9 ps with 1,081 balance buffers
+       (target 857.5 ps); the sub-banks' registers at 810.5 to 832.3 ps,
+       the data path's at 822.4 ps
+   * - global routing
+     - no overflow, 377,047 um of wire
+   * - detailed routing, iterations 0 to 3
+     - 7,195, 1,085, 777 and 45 violations, in 31, 46, 40 and 28 minutes on
+       12 threads
+
+The fourth iteration of detailed routing stopped advancing at 60% (51
+violations) with the machine's load at about two threads, and was still
+there when the session ended with the machine's shutdown; that ended the
+run and removed its build. Its first two iterations shared the cores with both
+partitions' sign-off runs and a CI trial. The top was not finished, repaired,
+streamed or signed off, and there is no flat timing of the frozen RTL.
+
+What was not run
+----------------
+
+* The top's ECO, GDS, sign-off run and flat timing on the frozen RTL. The
+  top's rows in the README and ``signoff/pending`` stand on the eighth pass
+  (row ``frozen_rtl_layouts``).
+* No clean ``make signoff`` has run.
+* The data path's ECO stopped after its second round with setup +3.2 ps and
+  hold +1.5 ps (flow), so ten of its input registers keep less than the 8 ps
+  hold target, without the setup slack for a buffer. Sign-off reads its
+  worst hold at +1.9 ps at FF, which is less than the 4 to 6 ps by which flat
+  timing can read hold inside a partition below the partition alone.
+* The verification document gives a reason for each mutant that survives
+  the bench (the top's 22 and 28, the sub-bank's 5 and 90, the data path's
+  99 and 100). Those reasons were not checked by a proof.
