@@ -220,6 +220,93 @@ proc balance_lead { iterm } {
 set target [tcl::mathfunc::max {*}[lmap {key group} $groups {
   expr {[lindex $group 1] + [balance_lead [lindex $group 0]]} }]]
 
+# The clock gate above a group, through the tree's buffers and inverters, if there is one
+proc balance_gate_of { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 6 } { incr depth } {
+    if { $net == "NULL" } {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|INV|HB)} $master] } {
+      return ""
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Delay each clock gate's branch once at the gate's clock input, by what its earliest group
+# lacks, before the groups below it get delays of their own
+# With one chain for each leaf group, the balance put 1,447 buffers on the tree of the top of
+# the eleventh pass, and 87 of the 187 cells in one 10 um square beside the response merge's
+# clock gates, at the mouth of the channel between the second and third sub-banks; global
+# routing overflowed there for 30 iterations. A delay at a gate serves all its leaves.
+set gate_groups [dict create]
+dict for {key group} $groups {
+  set gate [balance_gate_of [lindex $group 0]]
+  if { $gate ne "" } {
+    dict lappend gate_groups [$gate getName] $key
+  }
+}
+set gate_added 0
+set gate_delayed 0
+dict for {gate_name keys} $gate_groups {
+  set room ""
+  foreach key $keys {
+    lassign [dict get $groups $key] iterm mean count sink
+    set need [expr {$target - [balance_lead $iterm] - $mean}]
+    if { $room eq "" || $need < $room } {
+      set room $need
+      set probe $sink
+    }
+  }
+  # Leave each group's tolerance, and a stage's delay, to the groups' own rounds
+  set room [expr {$room - $balance_tolerance}]
+  set gate [$block findInst $gate_name]
+  set clock_input [$gate findITerm CLK]
+  if { $clock_input == "NULL" } {
+    continue
+  }
+  set start [get_property $probe arrival_max_rise]
+  set stage_delay 25.0
+  for { set stage 0 } { $stage < 12 } { incr stage } {
+    set shift [expr {[get_property $probe arrival_max_rise] - $start}]
+    if { $stage > 0 } {
+      set stage_delay [expr {$shift / $stage}]
+    }
+    if { $room - $shift < $stage_delay } {
+      break
+    }
+    lassign [$clock_input getAvgXY] found x y
+    insert_buffer -buffer_cell $balance_cell -load_pins [list [balance_sta_pin $clock_input]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_balance_${added}_ -net_name clock_balance_net_${added}_
+    incr added
+    incr gate_added
+  }
+  if { $stage > 0 } {
+    incr gate_delayed
+  }
+}
+utl::info FLW 997 [format "Clock balance: %d buffers ahead of %d of %d clock gates." \
+  $gate_added $gate_delayed [dict size $gate_groups]]
+estimate_parasitics -placement
+set groups [balance_groups $balance_partitions]
+balance_report "After the clock gates" $groups
+
 for { set round 1 } { $round <= 2 } { incr round } {
   dict for {key group} $groups {
     lassign $group iterm mean count sink
