@@ -628,6 +628,39 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      -
      - `tenth pass <tenth_pass.rst>`_
+   * - ts-p9 (sign-ts-12)
+     - ``tag_subbank``
+     - frozen RTL, built again from synthesis on a new machine, full sign-off run: SIGNOFF OPEN (sdc, its pending row)
+     - +10.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 3,408 + 6,742
+     - 24,470
+     - `eleventh pass <eleventh_pass.rst>`_
+   * - top-p11
+     - ``llc_top``
+     - frozen RTL, on the sub-bank's final views and the data path's routed views before its ECO; global routing in 38 minutes, then stopped in detailed routing
+     - -423.7 (flow, global routes, no repair)
+     - -6,861
+     - -114.9 (flow, global routes)
+     - 0 (after 30 overflow iterations)
+     -
+     - 158,608 (die)
+     -
+     - `eleventh pass <eleventh_pass.rst>`_
+   * - topb
+     - ``llc_top``
+     - probe: top-p11's placement with the clock balance at the clock gates first (736 balance buffers in place of 1,447); global routing in 9 minutes
+     - -206.0 (flow, global routes, no repair)
+     - -2,722
+     - -95.2 (flow, global routes)
+     - 0 (after 20 overflow iterations)
+     -
+     - 158,608 (die)
+     -
+     - `eleventh pass <eleventh_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;
