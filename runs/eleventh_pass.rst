@@ -126,6 +126,13 @@ to its ECO):
 
 The probe was not routed further.
 
+.. image:: ../doc/images/llc_top_cts_topb.png
+
+*The top after its clock tree in probe topb (``flow/llc_top/layout_image.tcl``
+on its ``4_cts.odb``): the top's logic sits in the band above the data path
+and at its north-east corner, where that band meets the gap between the
+second and third sub-banks.*
+
 Detailed routing of top-p11 was stopped in its first iteration, because it
 could not end, be repaired and signed off within the pass, and the probe's
 global routing needed the threads.

@@ -220,6 +220,14 @@ proc balance_lead { iterm } {
 set target [tcl::mathfunc::max {*}[lmap {key group} $groups {
   expr {[lindex $group 1] + [balance_lead [lindex $group 0]]} }]]
 
+# Insert one balance buffer ahead of a clock pin, at the pin
+proc balance_insert { iterm cell dbu index } {
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $cell -load_pins [list [balance_sta_pin $iterm]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_balance_${index}_ -net_name clock_balance_net_${index}_
+}
+
 # The clock gate above a group, through the tree's buffers and inverters, if there is one
 proc balance_gate_of { iterm } {
   set net [$iterm getNet]
@@ -290,10 +298,7 @@ dict for {gate_name keys} $gate_groups {
     if { $room - $shift < $stage_delay } {
       break
     }
-    lassign [$clock_input getAvgXY] found x y
-    insert_buffer -buffer_cell $balance_cell -load_pins [list [balance_sta_pin $clock_input]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_balance_${added}_ -net_name clock_balance_net_${added}_
+    balance_insert $clock_input $balance_cell $dbu $added
     incr added
     incr gate_added
   }
@@ -317,10 +322,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
       if { $goal - $mean - $shift < $balance_tolerance } {
         break
       }
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $balance_cell -load_pins [list [balance_sta_pin $iterm]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_balance_${added}_ -net_name clock_balance_net_${added}_
+      balance_insert $iterm $balance_cell $dbu $added
       incr added
     }
   }
