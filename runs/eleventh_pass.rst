@@ -36,10 +36,10 @@ of the tenth pass: the sub-bank's sign-off figures differ in the last digits
        more ``BUFx2`` and 58 nets
    * - standard cells, SLVT share
      - 24,470, 20.8%
-     - not counted (the ECO had not ended)
+     - 50,139, 22.5%
    * - sign-off run
      - sign-ts-12, 25 minutes on six threads
-     - not run (see below)
+     - sign-dp-10a, ``--only slack,electrical,corners``
 
 sign-ts-12 ends in **SIGNOFF OPEN**, open only on ``sdc`` (its pending row
 ``tag_subbank:sdc``): setup +10.6 ps, hold +7.4 ps, mutants 29 of 30 (one
@@ -47,11 +47,19 @@ more proved equivalent) and 19 of 20 in control, lines and branches 99.32%
 and 99.16%, static IR drop 0.35% (VDD) and 0.41% (VSS), 32.75 mW. Its
 figures are in ``runs/signoff.csv`` (``--record``).
 
-The data path's ECO needed a third round, which started with no setup or
-hold miss left (flow), and its routing was still running 90 minutes after
-the ECO began; its sign-off run is given below if it ended before the
-landing. ``check_scan_shift`` passed on the sub-bank's rebuilt netlist
-(five chains, 3,627 flops, 75 s).
+The data path's ECO ran three rounds in one attempt (round 3: 16 nets;
+eight input registers keep 6.9 to 8.0 ps of hold (flow) without the setup
+room for a cell) and ended about 19:45, too late for a full sign-off run
+before the landing. A run of three checks on its GDS (sign-dp-10a,
+``--only slack,electrical,corners``, so no sign-off) passed all three: setup
++6.3 ps at SS (``da_rdata[31]`` to ``da_rdata_q[31]``), hold +3.6 ps at FF
+(``da_rdata[137]`` to ``da_rdata_q[137]``). That hold is less than the 4 to
+6 ps by which flat timing can read hold inside a partition below the
+partition alone. The rest of the data path's checks (bench, mutants, DRC,
+LVS, IR, gate-level simulation and the others) did not run on this build;
+its last full run is sign-dp-9 of the tenth pass. ``check_scan_shift``
+passed on the sub-bank's rebuilt netlist (five chains, 3,627 flops, 75 s)
+and was not run on the data path's.
 
 The top
 -------

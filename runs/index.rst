@@ -639,6 +639,17 @@ from route-3 on from the second, where hold is after repair.
      - 3,408 + 6,742
      - 24,470
      - `eleventh pass <eleventh_pass.rst>`_
+   * - dp-p9 (sign-dp-10a)
+     - ``data_path``
+     - frozen RTL, built again from synthesis on a new machine, ECO in three rounds; sign-off run of slack, electrical and corners only
+     - +6.3
+     - 0
+     - +3.6 (FF)
+     - 0
+     -
+     - 7,295 + 1,873
+     - 50,139
+     - `eleventh pass <eleventh_pass.rst>`_
    * - top-p11
      - ``llc_top``
      - frozen RTL, on the sub-bank's final views and the data path's routed views before its ECO; global routing in 38 minutes, then stopped in detailed routing

@@ -21,7 +21,8 @@ The design is not signed off. In the eleventh pass (record in
 [runs/eleventh_pass.rst](runs/eleventh_pass.rst)) both partitions were built
 again from synthesis on a new machine, and the top to global routing. On the frozen RTL, the sub-bank's full
 sign-off run ends in **SIGNOFF OPEN** (sign-ts-12), open only on its maximum
-port budgets (`tag_subbank:sdc`); the data path was built again to its timing ECO, and its last full run on the
+port budgets (`tag_subbank:sdc`); the data path was built again through its timing ECO, and a run of three checks on it
+(sign-dp-10a: setup +6.3 ps, hold +3.6 ps at FF) passed; its last full run on the
 frozen RTL is the tenth pass's **SIGNOFF PASS** (sign-dp-9). The tenth pass (record in
 [runs/tenth_pass.rst](runs/tenth_pass.rst)) gave the ECO its endpoint hold
 cells. The top has not yet been detailed-routed or signed off on the frozen
