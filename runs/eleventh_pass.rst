@@ -154,4 +154,6 @@ What was not run
 * The balance change of this pass was judged at the clock tree and at global
   routing only; its effect on hold, on the clock gates' enable paths and on
   skew across the levels has not been measured after routing.
+* The data path's full sign-off run and ``check_scan_shift`` on its rebuilt
+  netlist.
 * No clean ``make signoff`` has run.
