@@ -672,6 +672,28 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      -
      - `eleventh pass <eleventh_pass.rst>`_
+   * - dp-p9 (sign-dp-11)
+     - ``data_path``
+     - frozen RTL, the eleventh pass's build after its three-round ECO, full sign-off run: SIGNOFF PASS
+     - +6.3
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 7,295 + 1,873
+     - 50,139
+     - `twelfth pass <twelfth_pass.rst>`_
+   * - top-p12
+     - ``llc_top``
+     - frozen RTL, built with make on both partitions' final views; detailed routing with no violation; ECO round 3 of 3 started at the figures given here
+     - -40.9 (flow, extracted, before ECO round 3)
+     -
+     - -16.3 (flow, extracted, before ECO round 3)
+     - 0 (after 24 overflow iterations)
+     - 0 router
+     - 158,608 (die)
+     -
+     - `twelfth pass <twelfth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

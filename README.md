@@ -17,23 +17,25 @@ them and east of the data path. Its clock tree is in
 [doc/images](doc/images/llc_top_clocks_topeco9.png); the routed data path (run
 dp-exp-2) and sub-bank (run eco-1) of earlier passes are there too.*
 
-The design is not signed off. In the eleventh pass (record in
-[runs/eleventh_pass.rst](runs/eleventh_pass.rst)) both partitions were built
-again from synthesis on a new machine, and the top to global routing. On the frozen RTL, the sub-bank's full
-sign-off run ends in **SIGNOFF OPEN** (sign-ts-12), open only on its maximum
-port budgets (`tag_subbank:sdc`); the data path was built again through its timing ECO, and a run of three checks on it
-(sign-dp-10a: setup +6.3 ps, hold +3.6 ps at FF) passed; its last full run on the
-frozen RTL is the tenth pass's **SIGNOFF PASS** (sign-dp-9). The tenth pass (record in
-[runs/tenth_pass.rst](runs/tenth_pass.rst)) gave the ECO its endpoint hold
-cells. The top has not yet been detailed-routed or signed off on the frozen
-RTL. Its eleventh-pass build (top-p11) spent 38 minutes of global routing in
-overflow loops at the channel mouth above the data path's north-east corner;
-the clock balance now delays each clock gate's branch once at the gate, which
-halved the balance buffers and took that global route to 9 minutes (probe
-topb). The top's figures below are from the eighth pass, on the RTL before
-the freeze (sign-top-9, flat-top-9), when it missed setup by 32.3 ps at SS,
-flat timing missed setup by 119.2 ps at the sub-banks' ports, and core-clock
-skew across the levels was 129.7 ps against 100.
+The design is not signed off. In the twelfth pass (record in
+[runs/twelfth_pass.rst](runs/twelfth_pass.rst)) the data path of the frozen
+RTL, built again through its three-round ECO in the eleventh pass, passed a
+full sign-off run: **SIGNOFF PASS** (sign-dp-11, setup +6.3 ps, hold +3.6 ps
+at FF). The sub-bank's full run on the frozen RTL ends in **SIGNOFF OPEN**
+(sign-ts-12), open only on its maximum port budgets (`tag_subbank:sdc`). The
+top was built with `make` on both partitions' final views and detailed-routed
+with no violation (top-p12), but its ECO had not ended at the landing, so the
+top has not been streamed or signed off on the frozen RTL. The ECO's third
+round started at setup -40.9 ps and hold -16.3 ps (flow), both at the
+response merge's output registers (hold -86.9 ps there after the first
+round), whose routed clock arrivals spread
+over 144 ps at SS where the tree step had put every group within 67 ps on
+estimated wires, because the top's routed clock nets loop over the partitions
+around the congested channel mouth above the data path's north-east corner.
+The top's figures below are from the eighth pass, on the RTL before the
+freeze (sign-top-9, flat-top-9), when it missed setup by 32.3 ps at SS, flat
+timing missed setup by 119.2 ps at the sub-banks' ports, and core-clock skew
+across the levels was 129.7 ps against 100.
 
 RTL freeze is declared with the ring node's change of the ninth pass (see
 [RTL freeze](#rtl-freeze)). Figures name their runs (records in
@@ -43,28 +45,28 @@ RTL freeze is declared with the ring node's change of the ninth pass (see
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | frozen RTL: `tag_subbank` +10.6 ps, `data_path` +9.3 ps; before it: `llc_top` -32.3 ps (8 endpoints) | sign-ts-12, sign-dp-9, sign-top-9 |
-| hold, every corner | met | frozen RTL: `tag_subbank` +7.4 ps, `data_path` +1.9 ps at FF; before it: `llc_top` +0.8 ps at FF | sign-ts-12, sign-dp-9, sign-top-9 |
-| slew, capacitance | Liberty and SDC limits | frozen RTL: `tag_subbank` and `data_path` met; before it: `llc_top` 7 pins over the slew limit at SS (worst the port buffer `input4930` at 652.7 ps) and 1 over the load limit | sign-ts-12, sign-dp-9, sign-top-9 |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | frozen RTL: `tag_subbank` +10.6 ps, `data_path` +6.3 ps; before it: `llc_top` -32.3 ps (8 endpoints) | sign-ts-12, sign-dp-11, sign-top-9 |
+| hold, every corner | met | frozen RTL: `tag_subbank` +7.4 ps, `data_path` +3.6 ps at FF; before it: `llc_top` +0.8 ps at FF | sign-ts-12, sign-dp-11, sign-top-9 |
+| slew, capacitance | Liberty and SDC limits | frozen RTL: `tag_subbank` and `data_path` met; before it: `llc_top` 7 pins over the slew limit at SS (worst the port buffer `input4930` at 652.7 ps) and 1 over the load limit | sign-ts-12, sign-dp-11, sign-top-9 |
 | lookups per cycle | at least 1.0 | 1.000 | sign-ts-12 bench, CI trial of 890f337 |
 | data-in lines per cycle | at least 0.5 | 0.500 | sign-ts-12 bench, CI trial of 890f337 |
 | data-out lines per cycle | at least 0.5 | 0.500 | sign-ts-12 bench, CI trial of 890f337 |
 | refreshes per cycle, no demand | at least 1.0 | 1.000 | sign-ts-12 bench, CI trial of 890f337 |
 | lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); in flat timing u_subbank0 misses its lookup request setup at SS by 89.9 ps and its response by 12.5 ps, u_subbank1 its request by 22.1 ps | sign-ts-8 bench, flat-top-9 |
-| coverage | 90% of lines and branches | `llc_top` 99.74% / 99.68%, `tag_subbank` 99.32% / 99.16%, `data_path` 100% / 100% | CI trial of 890f337 (function job), sign-ts-12, sign-dp-9 |
-| mutants caught | 26 of 30, 14 of 20 in control | `llc_top` 28 of 30, 20 of 20 control; `tag_subbank` 29 of 30 (1 more proved equivalent), 19 of 20; `data_path` 30 of 30, 18 of 20 | CI trial of 890f337, sign-ts-12, sign-dp-9 |
-| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,470 / 50,174 routed (frozen RTL); top 16,453 (eighth pass) | ts-p9, dp-p8, eco-top-9 |
-| SLVT share | at most 32% | 20.8% / 22.5% (frozen RTL); top 11.7% (eighth pass) | the flow's cell reports of ts-p9, dp-p8, eco-top-9 |
+| coverage | 90% of lines and branches | `llc_top` 99.74% / 99.68%, `tag_subbank` 99.32% / 99.16%, `data_path` 100% / 100% | CI trial of 890f337 (function job), sign-ts-12, sign-dp-11 |
+| mutants caught | 26 of 30, 14 of 20 in control | `llc_top` 28 of 30, 20 of 20 control; `tag_subbank` 29 of 30 (1 more proved equivalent), 19 of 20; `data_path` 30 of 30, 18 of 20 | CI trial of 890f337, sign-ts-12, sign-dp-11 |
+| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | 24,470 / 50,139 routed (frozen RTL); top 16,453 (eighth pass) | ts-p9, dp-p9, eco-top-9 |
+| SLVT share | at most 32% | 20.8% / 22.5% (frozen RTL); top 11.7% (eighth pass) | the flow's cell reports of ts-p9, dp-p9, eco-top-9 |
 | partition utilization | 53% at the start | 53% outline (52.99% data path) | floorplan check |
 | plain channels | at most 12 um | 10.962 um | top-fp-2 |
 | outline | 2:1 | 563.22 x 281.61 um, 158,608 um2, fixed (the floorplan stops on another die) | top-fp-2 |
 | south pin order | equal to the list | equal, 1,916 pins | top-cts-3 |
 | layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
-| scan chains | every flop on a chain, shift passes | `tag_subbank` (3,627 flops) and `data_path` (9,096 flops) shift passes on the routed netlists of ts-p9 and dp-p8 | check_scan_shift |
-| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.35% / 0.41%, `data_path` 0.50% / 0.47% (frozen RTL); top 1.82% (eighth pass, each sub-bank at 32.7 mW) | sign-ts-12, sign-dp-9, sign-top-8, check_ir_shares |
+| scan chains | every flop on a chain, shift passes | `tag_subbank` (3,627 flops) and `data_path` (9,096 flops) shift passes on the routed netlists of ts-p9 and dp-p9 | check_scan_shift |
+| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.35% / 0.41%, `data_path` 0.50% / 0.47% (frozen RTL); top 1.82% (eighth pass, each sub-bank at 32.7 mW) | sign-ts-12, sign-dp-11, sign-top-8, check_ir_shares |
 | core clock skew across levels | at most 100 ps | 129.7 ps at SS, 126.4 ps at FF; the top's port registers spread 55.1 ps against 52.1 (9 of 199 over; 53.1 ps, 1 over, after the two-round ECO) | flat-top-9, sign-top-9 (sign-top-8) |
 | flat timing with parasitics | SS and FF | setup -119.2 ps at SS (40 endpoints), hold -1.9 ps at SS and -0.2 ps at FF | flat-top-9 |
-| DRC, LVS | no class beyond a stock block's | both partitions pass on the frozen RTL; the top passed in the eighth pass (331 of its 1,653 windows, the deck's sample) | sign-ts-12, sign-dp-9, sign-top-9 |
+| DRC, LVS | no class beyond a stock block's | both partitions pass on the frozen RTL; the top passed in the eighth pass (331 of its 1,653 windows, the deck's sample) | sign-ts-12, sign-dp-11, sign-top-9 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
@@ -86,12 +88,12 @@ Open items are listed in `signoff/pending`, in the design review table
   data-path and control groups need 0.758 to 0.911 ns against 0.729. The
   minimum outside delays of -2 to -14 ps that both partitions need are now
   in their SDCs (-20 ps at every core-clock port).
-- The top has not been detailed-routed, repaired or signed off on the frozen
-  RTL. Its tenth-pass build (top-p10) ended in detailed routing with its
-  session, and its eleventh-pass build (top-p11) was stopped after global
-  routing, so the top's rows above, flat timing and skew still stand on the
-  eighth pass. The new clock balance has been judged at the tree and at
-  global routing only. There has been no clean `make signoff`.
+- The top has not been signed off on the frozen RTL. Its twelfth-pass build
+  (top-p12) was routed with no violation, and its ECO was in its third round
+  at the landing, so the top's rows above, flat timing and skew still stand
+  on the eighth pass. The response merge's output registers missed setup by
+  40.9 ps and hold by 16.3 ps (flow) after the ECO's second round: the top's clock balance, set on estimated wires, does not
+  hold once its clock nets are routed. There has been no clean `make signoff`.
 
 ## RTL freeze
 
