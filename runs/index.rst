@@ -685,10 +685,10 @@ from route-3 on from the second, where hold is after repair.
      - `twelfth pass <twelfth_pass.rst>`_
    * - top-p12
      - ``llc_top``
-     - frozen RTL, built with make on both partitions' final views; detailed routing with no violation; ECO round 3 of 3 started at the figures given here
-     - -40.9 (flow, extracted, before ECO round 3)
+     - frozen RTL, built with make on both partitions' final views; detailed routing with no violation; three-round ECO and GDS; figures from a probe on its final database with the flow's parasitics; not signed off
+     - -33.4 (flow, extracted, after the ECO)
      -
-     - -16.3 (flow, extracted, before ECO round 3)
+     - +9.8 (flow, extracted, FF)
      - 0 (after 24 overflow iterations)
      - 0 router
      - 158,608 (die)

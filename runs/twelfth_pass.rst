@@ -66,7 +66,10 @@ The top (top-p12)
        hold buffers at 31 endpoints, 1 buffer for slew; 213 nets routed
        again
    * - after the ECO
-     - the ECO's third round had not ended at the landing
+     - routed with no violation; GDS written. A probe on ``6_final.odb`` with
+       ``6_final.spef`` (flow parasitics, both corners): setup -33.4 ps at SS,
+       7 endpoints under 0, all ``mrsp_flit`` (worst ``mrsp_flit[1]``); hold
+       +9.8 ps at FF
 
 Global routing of this placement took 19 minutes, against 9 for the probe
 topb of the eleventh pass on the data path's earlier views; its markers lie
@@ -137,8 +140,9 @@ chains at the clock gates and leaves are set against routed lengths.
 What was not run
 ----------------
 
-* The top's ECO did not end before the landing: its third round, final
-  report, GDS and views, its sign-off run (none of its checks ran on top-p12),
+* The top's ECO ended and its GDS was written shortly before the landing;
+  its timing views were still being written. Its sign-off run (none of its
+  checks ran on top-p12),
   flat timing at SS and FF, the cross-level skew measure and
   ``check_scan_shift llc_top`` did not run on the frozen RTL. The top's rows
   in the README and ``signoff/pending`` still stand on the eighth pass (row

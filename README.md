@@ -24,11 +24,11 @@ full sign-off run: **SIGNOFF PASS** (sign-dp-11, setup +6.3 ps, hold +3.6 ps
 at FF). The sub-bank's full run on the frozen RTL ends in **SIGNOFF OPEN**
 (sign-ts-12), open only on its maximum port budgets (`tag_subbank:sdc`). The
 top was built with `make` on both partitions' final views and detailed-routed
-with no violation (top-p12), but its ECO had not ended at the landing, so the
-top has not been streamed or signed off on the frozen RTL. The ECO's third
-round started at setup -40.9 ps and hold -16.3 ps (flow), both at the
-response merge's output registers (hold -86.9 ps there after the first
-round), whose routed clock arrivals spread
+with no violation (top-p12), and streamed after a three-round ECO shortly before the landing, so it has
+not been signed off or timed flat on the frozen RTL. After the ECO the flow's
+own timing reads setup -33.4 ps at SS (7 endpoints) and hold +9.8 ps at FF;
+the misses are at the response merge's output registers (hold -86.9 ps there
+after the first round), whose routed clock arrivals spread
 over 144 ps at SS where the tree step had put every group within 67 ps on
 estimated wires, because the top's routed clock nets loop over the partitions
 around the congested channel mouth above the data path's north-east corner.
@@ -89,10 +89,10 @@ Open items are listed in `signoff/pending`, in the design review table
   minimum outside delays of -2 to -14 ps that both partitions need are now
   in their SDCs (-20 ps at every core-clock port).
 - The top has not been signed off on the frozen RTL. Its twelfth-pass build
-  (top-p12) was routed with no violation, and its ECO was in its third round
-  at the landing, so the top's rows above, flat timing and skew still stand
-  on the eighth pass. The response merge's output registers missed setup by
-  40.9 ps and hold by 16.3 ps (flow) after the ECO's second round: the top's clock balance, set on estimated wires, does not
+  (top-p12) was routed with no violation and streamed after its ECO just
+  before the landing, and no sign-off check has run on it, so the top's rows above, flat timing and skew still stand
+  on the eighth pass. After its ECO the response merge's output registers miss setup by up to
+  33.4 ps (flow): the top's clock balance, set on estimated wires, does not
   hold once its clock nets are routed. There has been no clean `make signoff`.
 
 ## RTL freeze
