@@ -211,6 +211,30 @@ if {[llength $missing] > 0 || $partial > 0} {
 }
 item parasitics 1 "SPEF of llc_top, tag_subbank (4 placements) and data_path; every loaded net annotated, [llength $excused] drivers without a load"
 
+# Slew at every pin across the levels, against each library's own limit
+# A partition's timing view gives its pins no slew limit, and its setup and hold checks are
+# scalars written at the slew of its own SDC, so only the flat netlist shows the slew that
+# the top's wires bring to the first cells inside a partition.
+set slew_file $output/slew.txt
+if {[catch {
+  set slew_over [sta::max_slew_violation_count]
+  report_check_types -max_slew -violators -digits 1 > $slew_file
+} message]} { cannot_run "the slew check failed: $message" }
+if {$slew_over > 0 && [file size $slew_file] < 100} { cannot_run "$slew_over pins over their slew limit, and slew.txt lists none" }
+set slew_worst ""
+if {$slew_over > 0} {
+  set channel [open $slew_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      set slew_worst ", worst $pin at $slew ps against $limit"
+      break
+    }
+  }
+  close $channel
+  if {$slew_worst eq ""} { cannot_run "slew.txt names no pin over its limit" }
+}
+item slew [expr {$slew_over == 0}] "$slew_over pins over their library's slew limit$slew_worst, in slew.txt"
+
 # Worst slack and total negative slack of each clock
 set clocks_report [open $output/clocks.txt w]
 puts $clocks_report [format "%-9s %-6s %10s %10s %10s  %s" clock check worst tns failing endpoint]
