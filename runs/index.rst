@@ -694,6 +694,28 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      -
      - `twelfth pass <twelfth_pass.rst>`_
+   * - top-p12 (sign-top-10a, sign-top-10b, flat-top-10)
+     - ``llc_top``
+     - top-p12 read by sign-off's timing checks (slack, clocks and electrical open), its logic, layout and deck checks, and flat timing at SS and FF
+     - -33.4 (flat -142.6)
+     - -114.7 (flat -1,609.9)
+     - +9.8 (FF; flat -14.2)
+     - 0
+     - 0 (routing check)
+     - 158,608 (die)
+     - 17,158
+     - `thirteenth pass <thirteenth_pass.rst>`_
+   * - top-p13
+     - ``llc_top``
+     - the ECO of top-p12's routed database again, with the partitions' pins held to 320 ps and the top's clock groups aligned on routed wires
+     - -96.0 (flow, extracted; flat -133.3)
+     -
+     - +1.7 (flow; flat -23.2 at SS, -14.9 at FF)
+     - 0
+     - 0 router
+     - 158,608 (die)
+     - 17,471
+     - `thirteenth pass <thirteenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;
