@@ -457,46 +457,81 @@ pass's base. The pass must refresh the line before base + R, with R = 48,000
 cycles. Each sub-bank keeps the start cycle of each phase on a free-running
 17-bit cycle counter, and saves the old start as the base when it queues a pass.
 A sub-bank keeps up to eight passes outstanding, the running one included,
-each with its own base.
+each with its own base. A reset makes the starts of phases 1, 2 and 3 fall
+3, 2 and 1 times ``PHASE_LEN_MIN`` (4,480 cycles) before the reset, because no
+line of these phases exists yet. Their first passes then must end as soon
+after they are queued as any later pass.
 
-When every sweep that needs the port is urgent, each bank gets at least one
-slot in four, because the groups alternate and the two banks of a group take
-turns. A refresh therefore costs a bank at most four cycles. Let W be the
-number of valid lines of phase p in sets that the running pass has not yet
-visited, counted from above (the count of valid phase-p lines when the pass
-starts, less those that each visit finds), and let ``N[q]`` be the number of
-valid lines of phase q in the bank, kept up to date by every meta write. The
-sweep is urgent when, for some k from 0 to 7,
+The test counts the work that stands between now and the end of each
+outstanding or coming pass, wherever that work is held, in two kinds of unit:
 
-``age(k) + 4 * (W + N[p+1] + ... + N[p+k]) + G >= R``
+* a set still to be visited, by the running pass (S, 512 less its pointer)
+  or by a pass behind it (512 each)
+* a command still to be issued: every sweep credit that is held (H, the
+  commands in the refresh buffer and in the data path's sweep queue, and the
+  visits in the pipeline), every valid line of phase p in the sets that the
+  running pass has not yet visited (W), and every valid line of the phases
+  of the passes behind it
+
+Once the sweep is urgent, a command costs a bank at most four cycles, because
+the groups alternate and the two banks of a group take turns, so each bank
+gets at least one slot in four. A visit costs at most three pipeline cycles.
+An empty set takes one cycle. A visit that marks a way keeps its credits until
+its check stage, and the visit behind it cannot enter in the two cycles
+between. The two kinds of work overlap, so their costs add to a bound.
+
+W is counted from above: the count of valid phase-p lines when the pass
+starts, less those that each visit finds, and ``N[q]`` is the number of valid
+lines of phase q in the bank, kept up to date by every meta write. The sweep is
+urgent when, for some k from 0 to 11,
+
+``age(k) + 4 * (H + W + N[p+1] + ... + N[p+k]) + 3 * (S + 512 * k) + G >= R``
 
 where phases count modulo 4, ``age(k)`` is the current cycle less the base of
 the pass k places ahead (the running pass for k = 0, the queued pass or the
-latest start of phase p+k otherwise), and the guard G = 128 cycles covers the
-pipeline and the queues. For k of 4 or more the sum holds every valid line of
-the bank on top of the sum for k - 4, because those passes refresh the phases
-of the first four again. A pass more than four places beyond the last queued
-pass has no base yet, and its term is left out. The terms for k of 1 to 7
-make a pass leave enough slots for the passes that follow it, which a test of
-the running pass alone would not.
+latest start of phase p+k otherwise), and the guard is G = 128 cycles. The sum
+of line counts runs over the phases of the k passes behind the running pass,
+so for k of 4 or more it holds every valid line of the bank once more for each
+four places, because those passes refresh the same lines again. A pass more
+than four places beyond the last queued pass has no base yet, and its term is
+left out. With eight passes outstanding the last term is that of k = 11. The
+terms for k of 1 to 11 make a pass leave enough time for the passes that
+follow it, which a test of the running pass alone would not.
+
+The guard covers the time that the test itself takes. The counts reach the
+test three cycles after the meta write that changes them, the test takes four
+register stages, and ``swp_urgent`` reaches the data path's sequencer two
+cycles after it is set: nine cycles, or 36 cycles of commands at the cost of
+four cycles each. The credit count H is one cycle old, which can leave out
+the eight credits of the visit that has just entered. The lines of that visit
+are still in W, so nothing is lost. G = 128 leaves more than three times this
+latency.
 
 An urgent sweep's visits take the pipeline ahead of demand, and its commands
-take the data-array port ahead of demand commands.
+take the data-array port ahead of demand commands. Once the test holds, the
+bank's remaining work falls by at least one cycle's worth in every cycle, so
+every line of pass k is refreshed, and the pass ends, before its base + R.
 
 Refresh budget
 ~~~~~~~~~~~~~~
 
-The worst case is every line of a bank in one phase. A bank's 4,096 refreshes
-then take at most 16,384 cycles. A line refreshed last was restored up to 4P +
-16,384 cycles earlier, which is within R for P up to 7,904. P must also be large
-enough that a full pass and three empty passes (3 x 512 visits) fit in 4P, so
-that without demand the passes never fall further behind. The legal range of P
-is therefore 4,480 to 7,904 cycles.
+The worst case is every line of a bank in one phase. When that phase's pass
+is queued, its base is 4P old and the work ahead of its end is at most 16
+held credits, 4,096 lines and 512 sets, which the test counts as
+4 x (16 + 4,096) + 3 x 512 = 17,984 cycles. The test must not hold at that
+moment, so 4P + 17,984 + G must stay below R, which gives P up to 7,472.
+P must also be large enough that a full pass and three empty passes fit in
+4P, so that without demand the passes never fall further behind. A full pass
+takes 16,384 cycles at one slot in four, and an empty pass 512, so P must be
+at least 4,480. The legal range of P is therefore 4,480 to 7,472 cycles.
 
-Under saturating demand the deadline rule lets a pass end as late as R - 4P - G
-cycles after it was queued, which is 29,952 cycles or 6.7 phases at P = 4,480.
-A bank then has up to seven passes outstanding, so the queue of eight never
-drops a phase change at a legal P. A dropped phase change would leave the
+Every pass ends before its base + R, and its base is at least four phases, so
+at least 4 x 4,480 cycles, older than the cycle in which it was queued. A pass
+therefore ends less than R - 4 x 4,480 = 30,080 cycles after it was queued,
+and passes are queued at least 4,480 cycles apart. When a phase change comes,
+at most six passes queued in the 30,080 cycles before it can still be
+outstanding, so with the new pass at most seven are outstanding and the queue
+of eight never drops a phase change. A dropped phase change would leave the
 lines of its phase without their refresh, and the passes after it with bases
 4P too recent.
 
@@ -504,9 +539,7 @@ V valid lines that demand does not touch cost V / 4P of the data-array port:
 0.68 for a full cache at P = 6,000. A stream of one line per two cycles in one
 direction holds only while V / 4P stays within 0.5 (about 12,000 idle lines).
 For a while it can hold beyond that, because the passes may fall behind until
-the deadline rule stops them. In the bench's full-cache run (V / 4P = 0.91) a
-write stream keeps 0.5 lines per cycle for 50,000 cycles while the passes fall
-five phases behind, and they catch up once it stops.
+the deadline rule stops them.
 
 Data path
 ---------

@@ -190,8 +190,8 @@ Sweep
 -----
 
 Each phase change queues a pass. At most eight passes can be outstanding,
-the running one included, and a phase change finding eight would queue none,
-which the deadline rule keeps from happening at a legal P. A pass
+the running one included, and a phase change finding eight would queue none.
+The deadline rule keeps at most seven outstanding at a legal P. A pass
 visits sets 0 to 511 through the pipeline and ends once its last visit has
 left the pipeline and all its sweep commands have left the data path's queue
 (all 16 sweep credits back). ``PASSES`` counts it then, and the next queued
@@ -271,7 +271,8 @@ Deadline rule
 
 A free-running 17-bit counter gives the cycle. At each phase change to p the
 sub-bank saves the old start of phase p as the base of the new pass and
-records the new start.
+records the new start. Reset loads the starts of phases 1, 2 and 3 with
+-3, -2 and -1 times 4,480 (modulo 2^17) and that of phase 0 with 0.
 
 ``lines[q]`` counts the valid lines of phase q. It follows every demand meta
 change (one way) and the drops of every visit, three cycles late.
@@ -279,23 +280,27 @@ change (one way) and the drops of every visit, three cycles late.
 subtracts the valid phase-p lines that it finds, and a demand change in a set
 that the pass has not visited adds or subtracts the phase-p line that it
 makes or removes, so W stays the count of valid phase-p lines in the sets
-ahead of the pointer. Both counts stop at zero.
+ahead of the pointer. Both counts stop at zero. The sweep engine gives the
+pass pointer and the number of held sweep credits (H, 16 less the free count
+of the previous cycle).
 
-The test runs in three register stages. The first selects, for k = 0 to 7,
-the base of the pass k places ahead (its saved base if it is queued, the
-latest start of phase p+k otherwise), marks the terms more than four places
-beyond the last queued pass as left out, and takes ``lines[p+1]`` to
-``lines[p+3]`` and the total T of all four counts. The second forms
-``age(k)`` and the sums ``sum(k) = W + lines[p+1] + ... + lines[p+k]`` for k
-up to 3. Because ``sum(k+4)`` is ``sum(k) + T``, it adds ``4 * T`` to
-``age(k+4)`` instead, so the third compares
+The test runs in three register stages, behind one that registers the total
+T of the four line counts and the visit cost ``3 * (512 - pointer)``. The
+first selects, for k = 0 to 11, the base of the pass k places ahead (its saved
+base if it is queued, the latest start of phase p+k otherwise), marks the
+terms more than four places beyond the last queued pass as left out, and
+takes W + H, ``lines[p+1]`` to ``lines[p+3]`` and the extra work of the
+passes four and eight places on, which refresh T lines once and twice more
+(the visit cost plus 0, ``4 * T`` and ``8 * T``). The second forms
+``age(k)`` plus the extra work of its group of four, and the sums
+``sum(k) = W + H + lines[p+1] + ... + lines[p+k]`` for k up to 3. The third
+compares
 
-``age(k) + 4 * sum(k mod 4) >= R - G = 47,872``
+``age(k) + 4 * sum(k mod 4) >= R - G - 1,536 * k``
 
-for the eight passes, with one sum each as before, and registers the OR of
-the results as ``swp_urgent`` while a pass is outstanding. ``swp_urgent`` lags
-the cycle counter by three cycles, and the line counts lag the meta writes by
-three more, which the guard G = 128 covers.
+for the twelve terms, where 1,536 is the visit cost of each whole pass ahead,
+and registers the OR of the results as ``swp_urgent`` while a pass is
+outstanding.
 
 Ring registers
 --------------

@@ -35,7 +35,7 @@ package llc_pkg;
   localparam int RETENTION_CYCLES = 48000;
   localparam int DEADLINE_GUARD = 128;
   localparam int PHASE_LEN_MIN = 4480;
-  localparam int PHASE_LEN_MAX = 7904;
+  localparam int PHASE_LEN_MAX = 7472;
   localparam int PHASE_LEN_RESET = 6000;
   localparam int PHASE_LEN_W = 13;
 

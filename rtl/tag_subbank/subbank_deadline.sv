@@ -13,6 +13,8 @@ module subbank_deadline
   input  logic            pass_active,
   input  logic [1:0]      pass_phase,
   input  logic [2:0]      pass_pending,
+  input  logic [LSET_W:0] pointer,
+  input  logic [4:0]      held,
   input  logic            line_write,
   input  logic            line_ahead,
   input  logic            old_valid,
@@ -30,7 +32,10 @@ module subbank_deadline
   localparam int LINES_W = 13;
   localparam int SUM_W = LINES_W + 2;
   localparam int PASSES = 8;
-  localparam logic [TIME_W:0] LIMIT = (TIME_W+1)'(RETENTION_CYCLES - DEADLINE_GUARD);
+  localparam int TERMS = PASSES + 4;
+  localparam int SETS = 1 << LSET_W;
+  localparam int VISIT_COST = 3;
+  localparam int SUM_TERM_W = TIME_W + 2;
 
   logic [TIME_W-1:0]  now;
   logic [3:0][TIME_W-1:0] phase_start;
@@ -62,16 +67,19 @@ module subbank_deadline
   logic [3:0][LINES_W+1:0] lines_next;
   logic [LINES_W+1:0] remaining_next;
   logic               select_active;
-  logic [PASSES-1:0]  select_valid;
-  logic [PASSES-1:0][TIME_W-1:0] select_base;
   logic [3:0][LINES_W-1:0] select_lines;
-  logic [LINES_W+1:0] select_total;
-  logic [PASSES-1:0][TIME_W-1:0] elapsed;
+  logic [LINES_W+1:0] total;
+  logic [LSET_W:0]    sets_left;
+  logic [LSET_W+2:0]  visit_cost;
+  logic [TERMS-1:0]   select_valid;
+  logic [TERMS-1:0][TIME_W-1:0] select_base;
+  logic [2:0][SUM_TERM_W-1:0] select_extra;
+  logic [TERMS-1:0][TIME_W-1:0] elapsed;
   logic               age_active;
-  logic [PASSES-1:0]  age_valid;
-  logic [PASSES-1:0][TIME_W+1:0] age;
+  logic [TERMS-1:0]   age_valid;
+  logic [TERMS-1:0][SUM_TERM_W-1:0] age;
   logic [3:0][SUM_W-1:0] sum;
-  logic [PASSES-1:0]  over;
+  logic [TERMS-1:0]   over;
 
   // Free-running cycle counter
   always_ff @(posedge clk) begin
@@ -83,9 +91,13 @@ module subbank_deadline
   end
 
   // Record phase starts
+  // No line of phases 1 to 3 exists after a reset, so their starts are placed one to three shortest phases back.
+  // The first pass of each then ends as soon after it is queued as any later pass.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase_start <= '0;
+      for (int q = 0; q < 4; q++) begin
+        phase_start[q] <= TIME_W'((q == 0 ? 0 : q - 4) * PHASE_LEN_MIN);
+      end
     end else if (phase_change) begin
       phase_start[new_phase] <= now;
     end
@@ -210,9 +222,19 @@ module subbank_deadline
     end
   end
 
-  // Select the base of each of the next eight passes and the line counts
+  // Count the sets left to visit and the lines of a whole interval
+  assign sets_left = (LSET_W+1)'(SETS) - pointer;
+
+  always_ff @(posedge clk) begin
+    visit_cost <= (LSET_W+3)'(sets_left) + (LSET_W+3)'({sets_left, 1'b0});
+    total <= (LINES_W+2)'(lines[0]) + (LINES_W+2)'(lines[1]) + (LINES_W+2)'(lines[2]) + (LINES_W+2)'(lines[3]);
+  end
+
+  // Select the base of each of the next twelve passes and the work ahead of it
   // A pass not yet queued takes the latest start of its phase as its base. One more than four places beyond the
-  // queued passes has no start yet and is left out.
+  // queued passes has no start yet and is left out. The passes four and eight places on refresh one and two
+  // whole intervals of lines more, which goes into their extra work, so that the compare adds one sum of four
+  // terms.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_active <= 1'b0;
@@ -224,35 +246,36 @@ module subbank_deadline
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < PASSES; k++) begin
-      if (3'(k) <= pass_pending) begin
-        select_base[k] <= pass_base[k];
+    for (int k = 0; k < TERMS; k++) begin
+      if (k < PASSES && 3'(k) <= pass_pending) begin
+        select_base[k] <= pass_base[k % PASSES];
       end else begin
         select_base[k] <= phase_start[pass_phase + 2'(k)];
       end
       select_valid[k] <= k <= int'(pass_pending) + 4;
     end
-    select_lines[0] <= remaining;
+    // Add the held sweep credits to the running pass's lines
+    // They stand for commands that have left the counts, in the refresh buffer, in the data path's sweep queue or
+    // in a visit that has not reached its tally.
+    select_lines[0] <= (LINES_W)'(remaining) + (LINES_W)'(held);
     for (int k = 1; k < 4; k++) begin
       select_lines[k] <= lines[pass_phase + 2'(k)];
     end
-    select_total <= (LINES_W+2)'(lines[0]) + (LINES_W+2)'(lines[1]) + (LINES_W+2)'(lines[2]) +
-                    (LINES_W+2)'(lines[3]);
+    select_extra[0] <= SUM_TERM_W'(visit_cost);
+    select_extra[1] <= SUM_TERM_W'(visit_cost) + SUM_TERM_W'({total, 2'b00});
+    select_extra[2] <= SUM_TERM_W'(visit_cost) + SUM_TERM_W'({total, 3'b000});
   end
 
   // Register ages and the line sums of the next four passes
-  // The passes four places on refresh a whole interval of lines more, which goes into their age, so that the
-  // compare adds only one sum of four terms.
   always_comb begin
-    for (int k = 0; k < PASSES; k++) begin
+    for (int k = 0; k < TERMS; k++) begin
       elapsed[k] = now - select_base[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      age[k] <= (TIME_W+2)'(elapsed[k]);
-      age[k + 4] <= (TIME_W+2)'(elapsed[k + 4]) + (TIME_W+2)'({select_total, 2'b00});
+    for (int k = 0; k < TERMS; k++) begin
+      age[k] <= SUM_TERM_W'(elapsed[k]) + select_extra[k / 4];
     end
     age_valid <= select_valid;
     sum[0] <= SUM_W'(select_lines[0]);
@@ -263,9 +286,12 @@ module subbank_deadline
   end
 
   // Compare each pass's finish time with the retention time
+  // The visits of the k whole passes ahead of pass k are a constant, taken off its limit.
   always_comb begin
-    for (int k = 0; k < PASSES; k++) begin
-      over[k] = age_valid[k] && age[k] + (TIME_W+2)'({sum[k % 4], 2'b00}) >= (TIME_W+2)'(LIMIT);
+    for (int k = 0; k < TERMS; k++) begin
+      over[k] = age_valid[k] &&
+                age[k] + SUM_TERM_W'({sum[k % 4], 2'b00}) >=
+                SUM_TERM_W'(RETENTION_CYCLES - DEADLINE_GUARD - VISIT_COST * SETS * k);
     end
   end
 

@@ -17,6 +17,7 @@ module subbank_sweep
   output logic [1:0]        pass_phase,
   output logic [2:0]        pass_pending,
   output logic [LSET_W:0]   pointer,
+  output logic [4:0]        held,
   output logic              visit_ready,
   input  logic              visit_enter,
   input  logic              visit_busy,
@@ -208,6 +209,8 @@ module subbank_sweep
       credits <= credits_free + returned;
     end
   end
+
+  assign held = 5'(CREDIT_W'(SWEEP_FIFO_DEPTH) - credits);
 
   // Count buffer slots, held from entry until the visit's refreshes are out
   always_ff @(posedge clk) begin

@@ -262,6 +262,7 @@ module tag_subbank
   logic [1:0]          pass_phase;
   logic [2:0]          pass_pending;
   logic [LSET_W:0]     pass_pointer;
+  logic [4:0]          sweep_held;
   logic                visit_ready;
   logic                ticket_held;
   logic                urgent;
@@ -914,6 +915,7 @@ module tag_subbank
     .pass_phase     (pass_phase),
     .pass_pending   (pass_pending),
     .pointer        (pass_pointer),
+    .held           (sweep_held),
     .visit_ready    (visit_ready),
     .visit_enter    (take_visit),
     .visit_busy     ((r_valid && r_visit) || (c_valid && c_visit)),
@@ -951,6 +953,8 @@ module tag_subbank
     .pass_active (pass_active),
     .pass_phase  (pass_phase),
     .pass_pending(pass_pending),
+    .pointer     (pass_pointer),
+    .held        (sweep_held),
     .line_write  (touch),
     .line_ahead  (c_ahead),
     .old_valid   (old_valid),
