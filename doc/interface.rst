@@ -460,10 +460,11 @@ Responses
      - ``ERROR``
      - none
 
-Fields that a code does not name are zero. With no contention a ``HIT``,
-``MISS`` or ``RETRY`` is on ``mrsp`` six cycles after its request was on
-``mreq``: a request flit sampled at edge 1 gives a response flit that is driven
-after edge 6.
+Fields that a code does not name are zero. The dirty field of ``FILL_ACK`` is
+the flit's dirty bit, even when a writeback of the way's old line is still
+queued. With no contention a ``HIT``, ``MISS`` or ``RETRY`` is on ``mrsp`` six
+cycles after its request was on ``mreq``: a request flit sampled at edge 1
+gives a response flit that is driven after edge 6.
 
 Data-array port
 ---------------
@@ -498,6 +499,8 @@ of the group that owns that cycle's slot.
    * - ``[15:0]``
      - reserved
      - zero
+
+With op 0, every other field of ``da_cmd`` is zero.
 
 Each row of the array holds one line as 576 bits: eight coded words, word *w*
 in ``[72w+71:72w]``, with its data in ``[72w+63:72w]`` and its check byte in
@@ -567,26 +570,37 @@ Reset
 domain. Either may be asserted alone, at any time, for at least two cycles of
 its own clock.
 
+At power-on, keep ``rst_n`` low until ``ring_rst_n`` has been low for at least
+eight ``ring_clk`` cycles. The ring side of each node keeps its power-up values
+until the ring reset reaches it, and a core side that leaves reset earlier can
+take a random configuration from it and keep that configuration for as long as
+``ring_rst_n`` stays low.
+
 Core reset
 ~~~~~~~~~~
 
 A core reset empties the slice. The mesh side must write back any dirty lines
 that it needs before it asserts ``rst_n``. The reset reaches every core
-register four cycles after ``rst_n`` is sampled low, through the synchronizer
-and the distribution registers. From then until the slice returns its first
-credit, no port accepts a transfer and the outputs ``mrsp_valid``,
+register by the fourth ``core_clk`` edge after ``rst_n`` falls, through the
+synchronizer and the distribution registers. From then until the slice returns
+its first credit, no port accepts a transfer and the outputs ``mrsp_valid``,
 ``mdout_valid``, ``memreq_valid``, ``mreq_credit``, ``mdin_credit`` and the
 ``da_cmd`` op are 0. Flits in flight are dropped at both ends, including any
-that the slice sends in those first four cycles, and no credit survives.
+that the slice sends before the reset reaches its registers, and no credit
+survives.
+
+The data-array block is reset with the slice. It ignores ``da_cmd`` from the
+cycle in which ``rst_n`` falls, and drops reads in flight.
 
 After ``rst_n`` rises, each sub-bank clears the valid bits of its 512 sets, the
-phase timer starts at phase 0 and every reservation is free. The slice then
-returns its 8 ``mreq`` credits and its 8 ``mdin`` credits, one of each a cycle.
-The first credits follow within 200 cycles of the release. The mesh and memory
-ends must not return a credit on ``mrsp``, ``mdout`` or ``memreq`` in the first
-16 cycles after ``rst_n`` is sampled high; from the 17th cycle on they may
-return their initial credits, one a cycle. Ring registers keep their values
-across a core reset.
+phase timer starts at phase 0 and every reservation is free. The data path
+returns its 8 ``mdin`` credits, one a cycle, as soon as the core leaves reset,
+and the slice returns its 8 ``mreq`` credits, one a cycle, once every sub-bank
+has cleared its sets. The first ``mreq`` credit follows within 200 cycles of
+the release. The mesh and memory ends must not return a credit on ``mrsp``,
+``mdout`` or ``memreq`` in the first 16 cycles after ``rst_n`` is sampled high;
+from the 17th cycle on they may return their initial credits, one a cycle.
+Ring registers keep their values across a core reset.
 
 Ring reset
 ~~~~~~~~~~
@@ -638,16 +652,24 @@ frame enters at ``ring_in``, stays one ring cycle in each node, and leaves at
 A node that receives a frame with ``done`` clear and ``hop`` equal to 0 answers
 it: it sets ``done``, fills ``rdata`` on a read, and sets ``error`` when the
 address is unknown, a write names a read-only register or an illegal value, or
-its core side is in reset. A refused frame changes no register. Other nodes
-decrement ``hop`` of a frame with ``done`` clear and pass it on unchanged
-otherwise. A frame that leaves with ``done`` clear named no node.
+its core side is in reset. A write leaves ``rdata`` as it arrived. A refused
+frame changes no register. Other nodes decrement ``hop`` of a frame with
+``done`` clear and pass it on unchanged otherwise. A frame that leaves with
+``done`` clear named no node.
 
-Writes are posted. A read returns the node's ring-side copy, which is at most 16
-ring cycles old for a counter. After a core reset, a node refuses every frame
-until its core side has taken its configuration and returned a status word
-loaded after the release, so the limit holds for the first counter that you
-read as well. A configuration register reads back the last value written to it
-at once.
+Writes are posted. A write reaches the core side within 64 ring cycles of its
+answer, or within 64 ring cycles after the end of a core reset that comes
+between, unless a ring reset comes first. A configuration register reads back
+the last value written to it at once.
+
+A read returns the node's ring-side copy, which is at most 16 ring cycles old
+for a counter. A core reset makes a node refuse frames until its core side has
+taken its configuration and returned a status word loaded after the release,
+so the limit holds for the first counter that you read after the reset as
+well. Refusals start within three ring cycles of ``rst_n`` falling, and a core
+reset shorter than one ring cycle may cause none. A frame answered without a
+refusal carries copies taken before the reset, which still meet the
+16-ring-cycle limit.
 
 .. list-table::
    :header-rows: 1

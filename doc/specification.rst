@@ -152,7 +152,8 @@ the partition edge.
    * - ``rsp_valid``, ``rsp_flit``
      - out
      - 1, 48
-     - response to the top's merge (its slot is reserved)
+     - response to the top's merge (its slot is reserved), in the layout of
+       the ``mrsp`` response flit
    * - ``cfg_n``, ``cfg_m``, ``phase``
      - in
      - 3, 3, 2
@@ -161,8 +162,11 @@ the partition edge.
        ``dmd_txid``, ``dmd_state``, ``dmd_dirty``
      - out
      - 1, 2, 9, 3, 5, 9, 2, 1
-     - demand command to the data path: op 0 read, 1 write, 2 drop (free
-       ``dmd_buffer`` only)
+     - demand command to the data path: op 0 read, 1 write, 2 drop (frees
+       ``dmd_buffer``). A read uses ``dmd_set``, ``dmd_way``,
+       ``dmd_txid``, ``dmd_state`` and ``dmd_dirty``, a write ``dmd_set``,
+       ``dmd_way`` and ``dmd_buffer``, and a drop ``dmd_buffer``. The data path
+       ignores the other fields.
    * - ``dmd_done``
      - in
      - 1
@@ -428,7 +432,8 @@ meta rows and, for each valid way:
      - no refresh; count n (dirty) or m (clean)
    * - count 1 to 6
      - refresh; count decremented
-   * - count 0, dirty, ticket held and no other writeback in this visit
+   * - count 0, dirty, ticket held and no other writeback in this visit (the
+       lowest such way)
      - writeback; dirty cleared; count m
    * - count 0, dirty, otherwise
      - refresh; stays dirty with count 0

@@ -139,8 +139,11 @@ register for each sub-bank, one for the data path and one for the top. The
 top's register feeds a second one, which matches the register that each
 partition places on its own ``rst_n`` input. Every core register of the slice
 therefore leaves reset on the same edge, the fourth after ``rst_n`` is
-sampled high. Assertion takes the same path, so the valid and credit outputs
-fall within four cycles of ``rst_n`` falling.
+sampled high. The synchronizer asserts its output as soon as ``rst_n`` falls,
+so assertion passes only the distribution register and the register behind it
+before it reaches the core registers, within the bound that the Interface
+gives (Core reset). Until then the valid and credit outputs can still be
+active.
 
 ``ring_rst_n`` passes one ``reset_sync`` on ``ring_clk`` and then a register
 beside the ring input register. From there it goes through the reset register
@@ -201,10 +204,14 @@ change while the request is up.
   trip takes about six ring cycles, so a status copy is at most about ten ring
   cycles old.
 
-A core reset clears ``cfg_taken``, which stays low until the ring side has
-sent the configuration again. The ring side refuses every frame while its
+A core reset clears ``cfg_taken``, which stays low until the core side takes
+a configuration transfer. That is normally the one that the ring side starts
+when it sees ``cfg_taken`` low, but a transfer whose request is still up when
+the reset ends is taken at once. The ring side refuses every frame while its
 synchronized copy of ``cfg_taken`` is low. Because of the synchronizer, the
-refusals start two to three ring cycles after the core reset.
+refusals start two to three ring cycles after the core reset. A core reset
+shorter than a ring cycle that meets a transfer can leave ``cfg_taken`` low
+for less than a ring cycle, and then the ring side refuses no frame.
 
 The status handshake stalls while the core side is in reset, so after a long
 reset the status copy is as old as the reset. The ring side therefore keeps
@@ -242,9 +249,6 @@ Choices where the specification is silent
   one after the reset.
 * The ``mrsp`` credit counter has 8 bits, so the mesh may hold at most 255
   credits of the slice.
-* The valid and credit outputs follow ``rst_n`` through the four-edge reset
-  path in both directions, so they can stay active for up to four cycles
-  after ``rst_n`` falls.
 
 RTL freeze
 ----------
