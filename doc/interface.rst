@@ -461,10 +461,10 @@ Responses
      - none
 
 Fields that a code does not name are zero. The dirty field of ``FILL_ACK`` is
-the flit's dirty bit, even when a writeback of the way's old line is still
-queued. With no contention a ``HIT``, ``MISS`` or ``RETRY`` is on ``mrsp`` six
-cycles after its request was on ``mreq``: a request flit sampled at edge 1
-gives a response flit that is driven after edge 6.
+the dirty bit of the ``FILL`` flit, even while a writeback of the way's old
+line has not yet been sent. With no contention a ``HIT``, ``MISS`` or ``RETRY``
+is on ``mrsp`` six cycles after its request was on ``mreq``: a request flit
+sampled at edge 1 gives a response flit that is driven after edge 6.
 
 Data-array port
 ---------------
@@ -573,8 +573,8 @@ its own clock.
 At power-on, keep ``rst_n`` low until ``ring_rst_n`` has been low for at least
 eight ``ring_clk`` cycles. The ring side of each node keeps its power-up values
 until the ring reset reaches it, and a core side that leaves reset earlier can
-take a random configuration from it and keep that configuration for as long as
-``ring_rst_n`` stays low.
+take a random configuration from it, values outside the legal ranges included,
+and keep that configuration for as long as ``ring_rst_n`` stays low.
 
 Core reset
 ~~~~~~~~~~
@@ -652,10 +652,10 @@ frame enters at ``ring_in``, stays one ring cycle in each node, and leaves at
 A node that receives a frame with ``done`` clear and ``hop`` equal to 0 answers
 it: it sets ``done``, fills ``rdata`` on a read, and sets ``error`` when the
 address is unknown, a write names a read-only register or an illegal value, or
-its core side is in reset. A write leaves ``rdata`` as it arrived. A refused
-frame changes no register. Other nodes decrement ``hop`` of a frame with
-``done`` clear and pass it on unchanged otherwise. A frame that leaves with
-``done`` clear named no node.
+the node is refusing frames after a core reset. A write leaves ``rdata`` as it
+arrived. A refused frame changes no register. Other nodes decrement ``hop`` of
+a frame with ``done`` clear and pass it on unchanged otherwise. A frame that
+leaves with ``done`` clear named no node.
 
 Writes are posted. A write reaches the core side within 64 ring cycles of its
 answer, or within 64 ring cycles after the end of a core reset that comes

@@ -141,9 +141,8 @@ partition places on its own ``rst_n`` input. Every core register of the slice
 therefore leaves reset on the same edge, the fourth after ``rst_n`` is
 sampled high. The synchronizer asserts its output as soon as ``rst_n`` falls,
 so assertion passes only the distribution register and the register behind it
-before it reaches the core registers, within the bound that the Interface
-gives (Core reset). Until then the valid and credit outputs can still be
-active.
+before it reaches the core registers, within the bound given in Interface,
+Core reset. Until then the valid and credit outputs can still be active.
 
 ``ring_rst_n`` passes one ``reset_sync`` on ``ring_clk`` and then a register
 beside the ring input register. From there it goes through the reset register
@@ -217,7 +216,7 @@ The status handshake stalls while the core side is in reset, so after a long
 reset the status copy is as old as the reset. The ring side therefore keeps
 refusing after ``cfg_taken`` returns until it has seen a status acknowledge
 with the core side ready (``stat_fresh``). The acknowledge and ``cfg_taken``
-can cross on the same ring edge, and without the flag the first read was
+can cross on the same ring edge, and without the flag the first read would be
 answered one cycle before the copy took the new word.
 
 Both handshakes must survive a reset of either side in mid-transfer without
