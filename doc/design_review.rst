@@ -75,9 +75,10 @@ records.
      - A core reset in mid-traffic leaves credits spent or doubled, and beats
        sent on ``mdin`` before the reset are taken as the data of a new write.
      - serious
-     - No credit survives ``rst_n``. Receivers return their full count after
-       release and initialization, senders start at zero, and flits in flight
-       are dropped at both ends.
+     - No credit survives ``rst_n``. The data path returns its ``mdin``
+       credits as the core leaves reset and the slice its ``mreq`` credits
+       once the sub-banks have cleared their sets. Senders start at zero, and
+       flits in flight are dropped at both ends.
      - bench core reset in mid-traffic, with an access in the first cycle
        after release
    * - 8
@@ -86,8 +87,8 @@ records.
        synchronizers can also release a cycle apart and lose a first request.
      - serious
      - A core reset empties the slice, the sub-banks clear their valid bits
-       before the first credit, and both resets are synchronized once and
-       distributed with equal depth.
+       before the first ``mreq`` credit, and both resets are synchronized once
+       and distributed with equal depth.
      - the same reset run, checking that old lines miss; four-state
        simulation of reset
    * - 9
@@ -153,7 +154,9 @@ records.
      - minor
      - Reads come from ring-side copies, writes are posted, and a node refuses
        frames until its core side has taken its configuration after a core
-       reset.
+       reset. A core reset shorter than one ring cycle may cause no refusal,
+       and its answers carry copies taken before the reset, within the
+       16-ring-cycle limit.
      - bench ring reads and writes during a core reset
    * - 17
      - A register behind a clock gate that is shut during reset keeps its old
@@ -233,10 +236,10 @@ records.
        at the very start of its previous phase and refreshed last in the pass
        can be a few cycles past R.
      - minor
-     - Open. The legal range stays as planned. With the guard, the upper
-       bound that keeps a margin is 7,872 cycles; the bench runs at 6,000 and
-       at 4,480.
-     - none yet; listed as an open item
+     - Fixed. The deadline rule now counts every unit of work ahead of a
+       pass's end, and its budget (Specification, Refresh budget) sets the
+       top of P's range to 7,472 cycles, with the guard.
+     - ring write of 7,473 refused; bench runs at 4,480, 6,000 and 7,472
    * - 25
      - A read, write or fill whose tag check comes before its set's visit
        loads count 7. The visit finds the command still pending, refreshes

@@ -600,9 +600,11 @@ on the ring side and are copied to the core side by a request and acknowledge
 handshake through two-flop synchronizers after every write and after every core
 reset. Counters live on the core side and are copied to the ring side by a
 second handshake that repeats continuously. A node answers every frame from its
-ring-side copies, so a frame never waits for the core clock. Until the core side
-has taken its configuration after a core reset and returned a status word, the
-node refuses frames with the error flag.
+ring-side copies, so a frame never waits for the core clock. A core reset makes
+the node refuse frames with the error flag until the core side has taken its
+configuration and returned a status word. The refusals start within three ring
+cycles of ``rst_n`` falling, and a core reset shorter than one ring cycle may
+cause none (Interface, Register ring).
 
 Every level uses one node module, ``ring_node``, with these parameters and
 ports. Configuration register *r* (0 based) sits at ring address ``r + 1`` and
