@@ -17,9 +17,16 @@ if {$sdc_use eq "signoff"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Design rules for the flow
+# Design rules
+# Hold every pin to the cells' 320 ps slew limit, the partitions' pins too. Their timing views
+# give their pins no limit, so without this the top's repair and sign-off leave them alone: on
+# the routed top of the thirteenth pass 373 partition inputs were over 320 ps, up to 3.6 ns on
+# ring nets from the fourth sub-bank into the data path.
+set_max_transition 320 [current_design]
+
+# Cap the fanout in the flow alone
 if {$sdc_use eq "flow"} {
-  # Cap the fanout in the flow alone, so that repair_design builds a tree for scan_en and its 4,000 loads
+  # Build a tree for scan_en and its 4,000 loads
   set_max_fanout 32 [current_design]
 }
 

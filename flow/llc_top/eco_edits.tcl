@@ -1,15 +1,6 @@
 # The top's own edits in the timing ECO, routed with the repair's
 
 if { $::eco_round == 1 && $::eco_step eq "before_global_route" } {
-  # Hold every pin to the specification's slew limit, the partitions' pins too
-  # The partitions' timing views give their pins no limit, so repair left them alone: read
-  # with sign-off's parasitics at SS, top-p12 had 373 partition pins over 320 ps, among them
-  # the sub-banks' request inputs at up to 1,032 ps (one BUFx5 driving all four sub-banks)
-  # and the data path's ring inputs from the fourth sub-bank at up to 3,593 ps. The views'
-  # setup and hold checks are scalars, written at the slew of the partition's own SDC: flat
-  # timing of the same layout found the first sub-bank's request inputs 142.6 ps short, where
-  # the top's own timing read 34.6 ps to spare.
-  set_max_transition 320 [current_design]
   # Align the top's and the partitions' clocks while every net still has its extracted
   # wires, and before the global router follows the changes: the wire of a merged net misses
   # a pin
