@@ -72,8 +72,8 @@ has one read port and one write port, shared as follows.
      - all eight
      - first
    * - write
-     - ``mdin`` beat
-     - 0 to 3 for beat 0, 4 to 7 for beat 1
+     - ``mdin`` line, once both beats are in the input FIFO
+     - all eight
      - second
    * - read
      - data-array write
@@ -84,22 +84,26 @@ has one read port and one write port, shared as follows.
      - 0 to 3 for beat 0, 4 to 7 for beat 1
      - second
 
-The loser does not request the port in that cycle, so no beat is ever lost.
+The loser does not request the port in that cycle, so no line or beat is ever
+lost.
 
 Incoming lines
 --------------
 
 A beat on ``mdin`` goes into the port register and then into an 8-entry FIFO
-(``MDIN_CREDITS``). The head beat is written into the line buffers unless a
-returned line holds the write ports. Beat 0 of a line takes the lowest free
-incoming buffer and waits while none is free. Beat 1 goes to the same buffer,
-and ``line_valid`` then reports the buffer, so lines are reported in ``mdin``
-order. A beat sampled at edge 1 is written at edge 3 at the earliest.
+(``MDIN_CREDITS``). Every line has two beats and the FIFO pointers start at 0
+after reset, so beat 0 of a line always sits in an even entry and beat 1 in
+the entry after it. Once both beats of the head line are in the FIFO, the line
+is written into the line buffers unless a returned line holds the write ports.
+It takes the lowest free incoming buffer and waits while none is free, and
+``line_valid`` then reports the buffer, so lines are reported in ``mdin``
+order. A line whose beat 1 is sampled at edge 1 is written at edge 3 at the
+earliest.
 
-The data path owes a credit for every beat written and returns one per cycle
-on ``mdin_credit``. After reset it owes ``MDIN_CREDITS``. An incoming buffer
-is free again one edge after the edge at which its data-array write reads it,
-or at which its drop leaves the demand queue.
+The data path owes a credit for every beat written, two for each line, and
+returns one per cycle on ``mdin_credit``. After reset it owes ``MDIN_CREDITS``.
+An incoming buffer is free again one edge after the edge at which its
+data-array write reads it, or at which its drop leaves the demand queue.
 
 Command queues
 --------------

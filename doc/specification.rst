@@ -515,13 +515,14 @@ Line buffers
 ~~~~~~~~~~~~
 
 Macro *w* of the eight ``fakeregfile_64x64`` holds 64-bit word *w* of every
-line buffer, at the row of the buffer's number. An ``mdin`` beat writes four
-macros (beat 0 words 0 to 3, beat 1 words 4 to 7), and an ``mdout`` beat reads
-four. A data-array write reads all eight, and returned read data writes all
-eight. Returned read data has fixed timing and wins a macro's write port over
-an ``mdin`` beat, and a data-array write wins a macro's read port over an
-``mdout`` beat. Buffers 0 to 31 take incoming lines and 32 to 63 outgoing lines,
-so a read never waits for a buffer that a write holds.
+line buffer, at the row of the buffer's number. An ``mdin`` line writes all
+eight macros once both of its beats wait in the input FIFO, and an ``mdout``
+beat reads four (beat 0 words 0 to 3, beat 1 words 4 to 7). A data-array write
+reads all eight, and returned read data writes all eight. Returned read data
+has fixed timing and wins the write ports over an ``mdin`` line, and a
+data-array write wins a macro's read port over an ``mdout`` beat. Buffers 0 to
+31 take incoming lines and 32 to 63 outgoing lines, so a read never waits for a
+buffer that a write holds.
 
 Sequencer
 ~~~~~~~~~

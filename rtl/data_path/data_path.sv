@@ -117,10 +117,9 @@ module data_path
   logic                      fill_valid;
   logic [5:0]                fill_row;
   logic [LINE_BITS-1:0]      fill_data;
-  logic                      beat_valid;
-  logic                      beat_half;
-  logic [5:0]                beat_row;
-  logic [BEAT_W-1:0]         beat_data;
+  logic                      store_valid;
+  logic [5:0]                store_row;
+  logic [LINE_BITS-1:0]      store_data;
   logic                      send_valid;
   logic                      send_half;
   logic [5:0]                send_row;
@@ -322,10 +321,9 @@ module data_path
     .array_read_buffer(array_read_buffer),
     .drop             (demand_drop),
     .drop_buffer      (demand_buffer),
-    .beat_valid       (beat_valid),
-    .beat_half        (beat_half),
-    .beat_row         (beat_row),
-    .beat_data        (beat_data),
+    .store_valid      (store_valid),
+    .store_row        (store_row),
+    .store_data       (store_data),
     .line_valid       (line_valid),
     .line_buffer      (line_buffer)
   );
@@ -360,10 +358,9 @@ module data_path
     .fill_valid      (fill_valid),
     .fill_row        (fill_row),
     .fill_data       (fill_data),
-    .beat_valid      (beat_valid),
-    .beat_half       (beat_half),
-    .beat_row        (beat_row),
-    .beat_data       (beat_data),
+    .store_valid     (store_valid),
+    .store_row       (store_row),
+    .store_data      (store_data),
     .array_read_valid(array_read_valid),
     .array_read_row  ({1'b0, array_read_buffer}),
     .send_valid      (send_valid),

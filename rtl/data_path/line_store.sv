@@ -10,10 +10,9 @@ module line_store
   input  logic [5:0]           fill_row,
   input  logic [LINE_BITS-1:0] fill_data,
 
-  input  logic                 beat_valid,
-  input  logic                 beat_half,
-  input  logic [5:0]           beat_row,
-  input  logic [BEAT_W-1:0]    beat_data,
+  input  logic                 store_valid,
+  input  logic [5:0]           store_row,
+  input  logic [LINE_BITS-1:0] store_data,
 
   input  logic                 array_read_valid,
   input  logic [5:0]           array_read_row,
@@ -28,20 +27,22 @@ module line_store
   localparam int WORDS = LINE_BITS / 64;
   localparam int BEAT_WORDS = BEAT_W / 64;
 
+  logic       write_enable;
+  logic [5:0] write_addr;
+
+  // Give returned lines the write port
+  assign write_enable = fill_valid | store_valid;
+  assign write_addr = fill_valid ? fill_row : store_row;
+
   for (genvar word = 0; word < WORDS; word++) begin : g_word
     localparam logic HALF = word >= BEAT_WORDS;
-    localparam int BEAT_WORD = word % BEAT_WORDS;
 
     logic        read_enable;
     logic [5:0]  read_addr;
-    logic        write_enable;
-    logic [5:0]  write_addr;
     logic [63:0] write_data;
 
-    // Give returned lines the write port and array writes the read port
-    assign write_enable = fill_valid | (beat_valid & (beat_half == HALF));
-    assign write_addr = fill_valid ? fill_row : beat_row;
-    assign write_data = fill_valid ? fill_data[64*word+:64] : beat_data[64*BEAT_WORD+:64];
+    // Give array writes the read port
+    assign write_data = fill_valid ? fill_data[64*word+:64] : store_data[64*word+:64];
     assign read_enable = array_read_valid | (send_valid & (send_half == HALF));
     assign read_addr = array_read_valid ? array_read_row : send_row;
 

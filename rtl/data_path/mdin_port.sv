@@ -16,10 +16,9 @@ module mdin_port
   input  logic [BANKS-1:0]          drop,
   input  logic [BUFFER_W*BANKS-1:0] drop_buffer,
 
-  output logic                      beat_valid,
-  output logic                      beat_half,
-  output logic [5:0]                beat_row,
-  output logic [BEAT_W-1:0]         beat_data,
+  output logic                      store_valid,
+  output logic [5:0]                store_row,
+  output logic [LINE_BITS-1:0]      store_data,
 
   output logic                      line_valid,
   output logic [BUFFER_W-1:0]       line_buffer
@@ -27,6 +26,7 @@ module mdin_port
 
   localparam int DEPTH = MDIN_CREDITS;
   localparam int INDEX_W = $clog2(DEPTH);
+  localparam int PAIRS = DEPTH / 2;
   localparam int INCOMING = LINE_BUFFERS / 2;
   localparam int GROUPS = INCOMING / 8;
   localparam int CREDIT_W = $clog2(MDIN_CREDITS + 1);
@@ -36,11 +36,9 @@ module mdin_port
   logic [DEPTH-1:0][BEAT_W-1:0] entry_data;
   logic [DEPTH-1:0]      entry_clk;
   logic [INDEX_W-1:0]    write_index;
-  logic [INDEX_W-1:0]    read_index;
+  logic [INDEX_W-2:0]    read_pair;
   logic [INDEX_W:0]      count;
-  logic                  head_valid;
-  logic                  beat_index;
-  logic [BUFFER_W-1:0]   current_buffer;
+  logic                  line_waiting;
   logic [INCOMING-1:0]   free_map;
   logic [INCOMING-1:0]   free_next;
   logic [INCOMING-1:0]   release_map;
@@ -48,7 +46,6 @@ module mdin_port
   logic                  free_any;
   logic [BUFFER_W-1:0]   first_free;
   logic [BUFFER_W-1:0]   next_first_free;
-  logic                  allocate;
   logic                  pop;
   logic [CREDIT_W-1:0]   credits_owed;
 
@@ -83,53 +80,38 @@ module mdin_port
     assign entry_data[index] = entry;
   end
 
-  assign head_valid = count != '0;
-
+  // Count the beats in the FIFO, which leave two at a time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_pair <= '0;
       count <= '0;
     end else begin
       if (port_valid)
         write_index <= write_index + 1'b1;
       if (pop)
-        read_index <= read_index + 1'b1;
-      if (port_valid && !pop)
-        count <= count + 1'b1;
-      else if (!port_valid && pop)
-        count <= count - 1'b1;
+        read_pair <= read_pair + 1'b1;
+      count <= count + (INDEX_W + 1)'(port_valid) - (INDEX_W + 1)'({pop, 1'b0});
     end
   end
 
-  // Write the head beat unless a returned line holds the write ports
-  assign pop = head_valid & ~fill_valid & (beat_index | free_any);
-  assign allocate = pop & ~beat_index;
-  assign beat_valid = pop;
-  assign beat_half = beat_index;
-  assign beat_row = {1'b0, beat_index ? current_buffer : first_free};
+  // Write a whole line once both of its beats wait, unless a returned line holds the write ports. Beat 0 of a line
+  // always sits in an even entry, since every line has two beats and the pointers start at 0 after a reset.
+  assign line_waiting = count[INDEX_W:1] != '0;
+  assign pop = line_waiting & ~fill_valid & free_any;
+  assign store_valid = pop;
+  assign store_row = {1'b0, first_free};
 
-  // Select the head entry, one index bit per level of two-way multiplexers
+  // Select the head line, one pointer bit per level of two-way multiplexers
   always_comb begin
-    logic [DEPTH-1:0][BEAT_W-1:0] stage;
-    for (int index = 0; index < DEPTH; index++)
-      stage[index] = entry_data[index];
-    for (int level = 0; level < INDEX_W; level++) begin
-      for (int index = 0; index < (DEPTH >> (level + 1)); index++)
-        stage[index] = read_index[level] ? stage[2*index+1] : stage[2*index];
+    logic [PAIRS-1:0][LINE_BITS-1:0] stage;
+    for (int pair = 0; pair < PAIRS; pair++)
+      stage[pair] = {entry_data[2*pair+1], entry_data[2*pair]};
+    for (int level = 0; level < INDEX_W - 1; level++) begin
+      for (int index = 0; index < (PAIRS >> (level + 1)); index++)
+        stage[index] = read_pair[level] ? stage[2*index+1] : stage[2*index];
     end
-    beat_data = stage[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_index <= 1'b0;
-      current_buffer <= '0;
-    end else if (pop) begin
-      beat_index <= ~beat_index;
-      if (!beat_index)
-        current_buffer <= first_free;
-    end
+    store_data = stage[0];
   end
 
   // Release buffers a cycle after their array write or drop
@@ -152,7 +134,7 @@ module mdin_port
 
   always_comb begin
     free_next = free_map | released;
-    if (allocate)
+    if (pop)
       free_next[first_free] = 1'b0;
   end
 
@@ -195,9 +177,9 @@ module mdin_port
       line_valid <= 1'b0;
       line_buffer <= '0;
     end else begin
-      line_valid <= pop & beat_index;
-      if (pop && beat_index)
-        line_buffer <= current_buffer;
+      line_valid <= pop;
+      if (pop)
+        line_buffer <= first_free;
     end
   end
 
@@ -207,7 +189,7 @@ module mdin_port
       credits_owed <= CREDIT_W'(MDIN_CREDITS);
       mdin_credit <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + CREDIT_W'(pop) - CREDIT_W'(credits_owed != '0);
+      credits_owed <= credits_owed + CREDIT_W'({pop, 1'b0}) - CREDIT_W'(credits_owed != '0);
       mdin_credit <= credits_owed != '0;
     end
   end
