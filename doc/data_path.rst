@@ -38,7 +38,7 @@ of the specification, section Partition ports.
        credit counts
    * - ``mdout_port``
      - ``u_mdout_port``
-     - returned-line and sent-line pointers, ``mdout`` beats
+     - returned-line and sent-line pointers, held beats, ``mdout`` beats
    * - ``line_store``
      - ``u_line_store``
      - the eight ``line_sram`` wrappers and their port selection
@@ -58,34 +58,34 @@ Line buffers
 
 Macro w holds word w of every buffer, at the row of the buffer's number.
 Buffers 0 to 31 take incoming lines and 32 to 63 outgoing lines. Each macro
-has one read port and one write port, shared as follows.
+has one read port and one write port. Every access moves a whole line through
+one port of all eight macros in a single cycle, and the ports are shared as
+follows.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - user
-     - macros
      - priority
    * - write
      - returned line (read or writeback data after correction)
-     - all eight
      - first
    * - write
      - ``mdin`` line, once both beats are in the input FIFO
-     - all eight
      - second
    * - read
      - data-array write
-     - all eight
      - first
    * - read
-     - ``mdout`` beat
-     - 0 to 3 for beat 0, 4 to 7 for beat 1
+     - ``mdout`` line, whose beats then leave one per cycle
      - second
 
-The loser does not request the port in that cycle, so no line or beat is ever
-lost.
+The loser does not request the port in that cycle, so no line is ever lost.
+In two cycles the write ports take one returned line and one ``mdin`` line,
+and the read ports one data-array write and one ``mdout`` line. ``mdin`` and
+``mdout`` can therefore both carry one line per two cycles at the same time,
+while the data-array port takes a command in every cycle.
 
 Incoming lines
 --------------
@@ -188,11 +188,36 @@ address ``{swp_tag, L, b ^ L[8:7]}``, with ``L`` the command's ``swp_set``.
 
 The line of sequence number s uses outgoing buffer 32 + (s mod 32). Because
 the data array returns reads in command order, lines arrive in sequence order.
-Each line is corrected and written into its buffer, and ``mdout`` sends the
-lines in sequence order, beat 0 then beat 1, one beat for each credit. A
-buffer is free again once its beat 1 has been read. At most 32 lines are
-between issue and their beat 1, so the buffer of a new number is always
-free.
+Each line is corrected and written into its buffer. ``mdout_port`` reads the
+lines in sequence order, each in one cycle, and sends beat 0 then beat 1, one
+beat for each credit. A buffer is free again once its line has been read. At
+most 32 lines are between issue and their read, so the buffer of a new number
+is always free.
+
+Beat 0 goes from the macros straight to ``mdout_flit`` when no older beat
+waits. Two 256-bit registers hold the beats that cannot leave at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+     - leaves
+   * - ``first_beat``
+     - beat 0 of a line that arrives from the macros while beat 1 of the line
+       before still waits
+     - in the next cycle
+   * - ``second_beat``
+     - beat 1 of every line
+     - after the older beats, once a credit is there (at once for a writeback
+       line)
+
+Beat 0 of a read line takes its credit when the line is read, and beat 1 when
+it leaves ``second_beat``. A line is read only when its beats will find room
+two edges later. It waits while a beat 1 is held and the line after it is
+still on its way from the macros. It also needs a credit for the beat 1 that
+is held or on its way, beside the credit for its own beat 0, unless the beat
+belongs to a writeback line.
 
 Returned data takes these steps.
 
@@ -208,9 +233,11 @@ Returned data takes these steps.
    * - 3
      - corrected words in the line buffer, ECC flags
    * - 4
-     - first ``mdout`` beat read from the macros
+     - line read from the macros for ``mdout``
    * - 5
-     - ``mdout_flit``
+     - ``mdout_flit`` with beat 0, ``second_beat``
+   * - 6
+     - ``mdout_flit`` with beat 1, when its credit is there
 
 Tickets and credits
 -------------------
@@ -231,7 +258,7 @@ two ``mdout`` credits for its beats.
      - adds
      - subtracts
    * - free outgoing buffers (32 after reset)
-     - a line's beat 1 read for ``mdout``
+     - a line read for ``mdout``
      - a read issued, a ticket set aside
    * - free ``memreq`` credits
      - ``memreq_credit``

@@ -515,14 +515,17 @@ Line buffers
 ~~~~~~~~~~~~
 
 Macro *w* of the eight ``fakeregfile_64x64`` holds 64-bit word *w* of every
-line buffer, at the row of the buffer's number. An ``mdin`` line writes all
-eight macros once both of its beats wait in the input FIFO, and an ``mdout``
-beat reads four (beat 0 words 0 to 3, beat 1 words 4 to 7). A data-array write
-reads all eight, and returned read data writes all eight. Returned read data
-has fixed timing and wins the write ports over an ``mdin`` line, and a
-data-array write wins a macro's read port over an ``mdout`` beat. Buffers 0 to
-31 take incoming lines and 32 to 63 outgoing lines, so a read never waits for a
-buffer that a write holds.
+line buffer, at the row of the buffer's number. Each line moves through all
+eight macros in one cycle. Returned read data writes a line, and so does
+``mdin`` once both beats of a line wait in its input FIFO. A data-array write
+reads a line, and so does ``mdout``, which holds beat 1 in a register while
+beat 0 leaves. Returned read data has fixed timing and wins the write ports
+over an ``mdin`` line, and a data-array write wins the read ports over an
+``mdout`` line. Every two cycles the ports can then serve one line of the data
+array and one of the mesh in each direction, so ``mdin`` and ``mdout`` can both
+carry one line per two cycles at the same time. Buffers 0 to 31 take incoming
+lines and 32 to 63 outgoing lines, so a read never waits for a buffer that a
+write holds.
 
 Sequencer
 ~~~~~~~~~

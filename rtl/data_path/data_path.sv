@@ -105,6 +105,7 @@ module data_path
 
   logic                      buffer_free;
   logic                      beat_credit;
+  logic                      two_credits;
   logic                      read_issued;
   logic                      line_issued;
   logic                      line_writeback;
@@ -121,9 +122,8 @@ module data_path
   logic [5:0]                store_row;
   logic [LINE_BITS-1:0]      store_data;
   logic                      send_valid;
-  logic                      send_half;
   logic [5:0]                send_row;
-  logic                      read_beat_sent;
+  logic [1:0]                read_beats_sent;
   logic                      line_freed;
   logic [LINE_BITS-1:0]      read_data;
 
@@ -300,11 +300,12 @@ module data_path
     .writeback_arrived(writeback_arrived),
     .read_issued      (read_issued),
     .line_freed       (line_freed),
-    .read_beat_sent   (read_beat_sent),
+    .read_beats_sent  (read_beats_sent),
     .mdout_credit     (mdout_credit_q),
     .memreq_credit    (memreq_credit_q),
     .buffer_free      (buffer_free),
     .beat_credit      (beat_credit),
+    .two_credits      (two_credits),
     .wb_ticket        (wb_ticket)
   );
 
@@ -330,24 +331,24 @@ module data_path
 
   // Outgoing lines
   mdout_port u_mdout_port (
-    .clk           (core_clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .line_issued   (line_issued),
-    .line_writeback(line_writeback),
-    .line_slot     (line_slot),
-    .fill_valid    (fill_valid),
-    .fill_row      (fill_row),
-    .port_busy     (array_read_valid),
-    .beat_credit   (beat_credit),
-    .send_valid    (send_valid),
-    .send_half     (send_half),
-    .send_row      (send_row),
-    .read_beat_sent(read_beat_sent),
-    .line_freed    (line_freed),
-    .read_data     (read_data),
-    .mdout_valid   (mdout_valid),
-    .mdout_flit    (mdout_flit)
+    .clk            (core_clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .line_issued    (line_issued),
+    .line_writeback (line_writeback),
+    .line_slot      (line_slot),
+    .fill_valid     (fill_valid),
+    .fill_row       (fill_row),
+    .port_busy      (array_read_valid),
+    .beat_credit    (beat_credit),
+    .two_credits    (two_credits),
+    .send_valid     (send_valid),
+    .send_row       (send_row),
+    .read_beats_sent(read_beats_sent),
+    .line_freed     (line_freed),
+    .read_data      (read_data),
+    .mdout_valid    (mdout_valid),
+    .mdout_flit     (mdout_flit)
   );
 
   // Line buffers
@@ -364,7 +365,6 @@ module data_path
     .array_read_valid(array_read_valid),
     .array_read_row  ({1'b0, array_read_buffer}),
     .send_valid      (send_valid),
-    .send_half       (send_half),
     .send_row        (send_row),
     .read_data       (read_data)
   );

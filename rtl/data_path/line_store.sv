@@ -18,33 +18,28 @@ module line_store
   input  logic [5:0]           array_read_row,
 
   input  logic                 send_valid,
-  input  logic                 send_half,
   input  logic [5:0]           send_row,
 
   output logic [LINE_BITS-1:0] read_data
 );
 
   localparam int WORDS = LINE_BITS / 64;
-  localparam int BEAT_WORDS = BEAT_W / 64;
 
+  logic       read_enable;
+  logic [5:0] read_addr;
   logic       write_enable;
   logic [5:0] write_addr;
 
-  // Give returned lines the write port
+  // Give returned lines the write port and array writes the read port
   assign write_enable = fill_valid | store_valid;
   assign write_addr = fill_valid ? fill_row : store_row;
+  assign read_enable = array_read_valid | send_valid;
+  assign read_addr = array_read_valid ? array_read_row : send_row;
 
   for (genvar word = 0; word < WORDS; word++) begin : g_word
-    localparam logic HALF = word >= BEAT_WORDS;
-
-    logic        read_enable;
-    logic [5:0]  read_addr;
     logic [63:0] write_data;
 
-    // Give array writes the read port
     assign write_data = fill_valid ? fill_data[64*word+:64] : store_data[64*word+:64];
-    assign read_enable = array_read_valid | (send_valid & (send_half == HALF));
-    assign read_addr = array_read_valid ? array_read_row : send_row;
 
     line_sram u_sram (
       .clk         (clk),

@@ -15,10 +15,10 @@ module mdout_port
 
   input  logic                 port_busy,
   input  logic                 beat_credit,
+  input  logic                 two_credits,
   output logic                 send_valid,
-  output logic                 send_half,
   output logic [5:0]           send_row,
-  output logic                 read_beat_sent,
+  output logic [1:0]           read_beats_sent,
   output logic                 line_freed,
   input  logic [LINE_BITS-1:0] read_data,
 
@@ -30,14 +30,26 @@ module mdout_port
 
   logic [SEQ_W-1:0]    fill_seq;
   logic [SEQ_W-1:0]    send_seq;
-  logic                send_beat;
   logic [OUTGOING-1:0] writeback_line;
   logic                head_writeback;
   logic [SEQ_W-2:0]    head_slot;
   logic [SEQ_W-2:0]    next_slot;
   logic                line_ready;
+  logic                earlier_writeback;
+  logic                credits_ready;
   logic                read_pending;
-  logic                read_half;
+  logic                read_writeback;
+  logic                first_valid;
+  logic                second_valid;
+  logic                second_writeback;
+  logic [BEAT_W-1:0]   first_beat;
+  logic [BEAT_W-1:0]   second_beat;
+  logic                take_first;
+  logic                take_second;
+  logic                take_direct;
+  logic                flit_load;
+  logic                first_clk;
+  logic                second_clk;
   logic                flit_clk;
 
   // Mark writeback lines by sequence number
@@ -72,48 +84,94 @@ module mdout_port
       head_writeback <= writeback_line[next_slot];
   end
 
-  // Read the next beat when its line has arrived and a credit allows
-  assign line_ready = fill_seq != send_seq;
-  assign send_valid = line_ready & ~port_busy & (head_writeback | beat_credit);
-  assign send_half = send_beat;
-  assign send_row = {1'b1, send_seq[SEQ_W-2:0]};
-  assign read_beat_sent = send_valid & ~head_writeback;
-  assign line_freed = send_valid & send_beat;
+  // Send beats in order, the oldest first. Beat 0 of a line read in the previous cycle goes straight from the macros
+  // when nothing older waits. A held beat 1 of a read line waits for its credit.
+  assign take_first = first_valid;
+  assign take_second = second_valid & ~first_valid & (second_writeback | beat_credit);
+  assign take_direct = read_pending & ~second_valid;
+  assign flit_load = take_first | take_second | take_direct;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      send_seq <= '0;
-      send_beat <= 1'b0;
-    end else if (send_valid) begin
-      send_beat <= ~send_beat;
-      if (send_beat)
-        send_seq <= send_seq + 1'b1;
-    end
+  // Read the next whole line when it has arrived and its beats will find room two edges later. Beat 0 of a read
+  // line takes its credit at the read. The beat 1 still waiting from the line before must be sure to leave by then,
+  // so its credit must be there now as well.
+  assign line_ready = fill_seq != send_seq;
+  assign earlier_writeback = second_valid ? second_writeback : ~read_pending | read_writeback;
+
+  always_comb begin
+    case ({head_writeback, earlier_writeback})
+      2'b11:   credits_ready = 1'b1;
+      2'b00:   credits_ready = two_credits;
+      default: credits_ready = beat_credit;
+    endcase
   end
 
-  // Capture the beat from the macros
+  assign send_valid = line_ready & ~port_busy & ~(read_pending & second_valid) & credits_ready;
+  assign send_row = {1'b1, send_seq[SEQ_W-2:0]};
+  assign line_freed = send_valid;
+  assign read_beats_sent = {1'b0, send_valid & ~head_writeback} + {1'b0, take_second & ~second_writeback};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      send_seq <= '0;
+    else if (send_valid)
+      send_seq <= send_seq + 1'b1;
+  end
+
+  // Hold the beats that cannot leave at once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      read_half <= 1'b0;
+      read_writeback <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+      second_writeback <= 1'b0;
       mdout_valid <= 1'b0;
     end else begin
       read_pending <= send_valid;
-      read_half <= send_half;
-      mdout_valid <= read_pending;
+      read_writeback <= head_writeback;
+      first_valid <= read_pending & second_valid;
+      second_valid <= read_pending | (second_valid & ~take_second);
+      if (read_pending)
+        second_writeback <= read_writeback;
+      mdout_valid <= flit_load;
     end
   end
 
-  clock_gate u_flit_gate (
+  clock_gate u_first_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (read_pending & second_valid),
+    .scan_en(scan_en),
+    .gclk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_beat <= read_data[BEAT_W-1:0];
+  end
+
+  clock_gate u_second_gate (
     .clk    (clk),
     .rst_n  (rst_n),
     .enable (read_pending),
+    .scan_en(scan_en),
+    .gclk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_beat <= read_data[LINE_BITS-1:BEAT_W];
+  end
+
+  // Drive the flit
+  clock_gate u_flit_gate (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (flit_load),
     .scan_en(scan_en),
     .gclk   (flit_clk)
   );
 
   always_ff @(posedge flit_clk) begin
-    mdout_flit <= read_half ? read_data[LINE_BITS-1:BEAT_W] : read_data[BEAT_W-1:0];
+    mdout_flit <= take_direct ? read_data[BEAT_W-1:0] : first_valid ? first_beat : second_beat;
   end
 
 endmodule

@@ -8,12 +8,13 @@ module ticket_control
   input  logic [BANKS-1:0] writeback_arrived,
   input  logic             read_issued,
   input  logic             line_freed,
-  input  logic             read_beat_sent,
+  input  logic [1:0]       read_beats_sent,
   input  logic             mdout_credit,
   input  logic             memreq_credit,
 
   output logic             buffer_free,
   output logic             beat_credit,
+  output logic             two_credits,
   output logic [BANKS-1:0] wb_ticket
 );
 
@@ -45,6 +46,7 @@ module ticket_control
 
   // Let a returning credit serve a beat at once
   assign beat_credit = mdout_free != '0 || mdout_credit;
+  assign two_credits = mdout_free[CREDIT_W-1:1] != '0 || (mdout_free[0] && mdout_credit);
 
   // Pick one bank a cycle in rotating order
   assign candidate = ~wb_ticket & ~writeback_arrived;
@@ -100,7 +102,7 @@ module ticket_control
     if (!rst_n)
       mdout_free <= '0;
     else
-      mdout_free <= mdout_free + CREDIT_W'(mdout_credit) - CREDIT_W'(read_beat_sent)
+      mdout_free <= mdout_free + CREDIT_W'(mdout_credit) - CREDIT_W'(read_beats_sent)
                     - CREDIT_W'({set_aside, 1'b0});
   end
 
