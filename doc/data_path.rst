@@ -38,7 +38,7 @@ of the specification, section Partition ports.
        credit counts
    * - ``mdout_port``
      - ``u_mdout_port``
-     - returned-line and sent-line pointers, ``mdout`` beats
+     - returned-line and sent-line pointers, held beats, ``mdout`` beats
    * - ``line_store``
      - ``u_line_store``
      - the eight ``line_sram`` wrappers and their port selection
@@ -58,48 +58,52 @@ Line buffers
 
 Macro w holds word w of every buffer, at the row of the buffer's number.
 Buffers 0 to 31 take incoming lines and 32 to 63 outgoing lines. Each macro
-has one read port and one write port, shared as follows.
+has one read port and one write port. Every access moves a whole line through
+one port of all eight macros in a single cycle, and the ports are shared as
+follows.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - user
-     - macros
      - priority
    * - write
      - returned line (read or writeback data after correction)
-     - all eight
      - first
    * - write
-     - ``mdin`` beat
-     - 0 to 3 for beat 0, 4 to 7 for beat 1
+     - ``mdin`` line, once both beats are in the input FIFO
      - second
    * - read
      - data-array write
-     - all eight
      - first
    * - read
-     - ``mdout`` beat
-     - 0 to 3 for beat 0, 4 to 7 for beat 1
+     - ``mdout`` line, whose beats then leave one per cycle
      - second
 
-The loser does not request the port in that cycle, so no beat is ever lost.
+The loser does not request the port in that cycle, so no line is ever lost.
+In two cycles the write ports take one returned line and one ``mdin`` line,
+and the read ports one data-array write and one ``mdout`` line. ``mdin`` and
+``mdout`` can therefore both carry one line per two cycles at the same time,
+while the data-array port takes a command in every cycle.
 
 Incoming lines
 --------------
 
 A beat on ``mdin`` goes into the port register and then into an 8-entry FIFO
-(``MDIN_CREDITS``). The head beat is written into the line buffers unless a
-returned line holds the write ports. Beat 0 of a line takes the lowest free
-incoming buffer and waits while none is free. Beat 1 goes to the same buffer,
-and ``line_valid`` then reports the buffer, so lines are reported in ``mdin``
-order. A beat sampled at edge 1 is written at edge 3 at the earliest.
+(``MDIN_CREDITS``). Every line has two beats and the FIFO pointers start at 0
+after reset, so beat 0 of a line always sits in an even entry and beat 1 in
+the entry after it. Once both beats of the head line are in the FIFO, the line
+is written into the line buffers unless a returned line holds the write ports.
+It takes the lowest free incoming buffer and waits while none is free, and
+``line_valid`` then reports the buffer, so lines are reported in ``mdin``
+order. A line whose beat 1 is sampled at edge 1 is written at edge 3 at the
+earliest.
 
-The data path owes a credit for every beat written and returns one per cycle
-on ``mdin_credit``. After reset it owes ``MDIN_CREDITS``. An incoming buffer
-is free again one edge after the edge at which its data-array write reads it,
-or at which its drop leaves the demand queue.
+The data path owes a credit for every beat written, two for each line, and
+returns one per cycle on ``mdin_credit``. After reset it owes ``MDIN_CREDITS``.
+An incoming buffer is free again one edge after the edge at which its
+data-array write reads it, or at which its drop leaves the demand queue.
 
 Command queues
 --------------
@@ -184,11 +188,36 @@ address ``{swp_tag, L, b ^ L[8:7]}``, with ``L`` the command's ``swp_set``.
 
 The line of sequence number s uses outgoing buffer 32 + (s mod 32). Because
 the data array returns reads in command order, lines arrive in sequence order.
-Each line is corrected and written into its buffer, and ``mdout`` sends the
-lines in sequence order, beat 0 then beat 1, one beat for each credit. A
-buffer is free again once its beat 1 has been read. At most 32 lines are
-between issue and their beat 1, so the buffer of a new number is always
-free.
+Each line is corrected and written into its buffer. ``mdout_port`` reads the
+lines in sequence order, each in one cycle, and sends beat 0 then beat 1, one
+beat for each credit. A buffer is free again once its line has been read. At
+most 32 lines are between issue and their read, so the buffer of a new number
+is always free.
+
+Beat 0 goes from the macros straight to ``mdout_flit`` when no older beat
+waits. Two 256-bit registers hold the beats that cannot leave at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+     - leaves
+   * - ``first_beat``
+     - beat 0 of a line that arrives from the macros while beat 1 of the line
+       before still waits
+     - in the next cycle
+   * - ``second_beat``
+     - beat 1 of every line
+     - after the older beats, once a credit is there (at once for a writeback
+       line)
+
+Beat 0 of a read line takes its credit when the line is read, and beat 1 when
+it leaves ``second_beat``. A line is read only when its beats will find room
+two edges later. It waits while a beat 1 is held and the line after it is
+still on its way from the macros. It also needs a credit for the beat 1 that
+is held or on its way, beside the credit for its own beat 0, unless the beat
+belongs to a writeback line.
 
 Returned data takes these steps.
 
@@ -204,9 +233,11 @@ Returned data takes these steps.
    * - 3
      - corrected words in the line buffer, ECC flags
    * - 4
-     - first ``mdout`` beat read from the macros
+     - line read from the macros for ``mdout``
    * - 5
-     - ``mdout_flit``
+     - ``mdout_flit`` with beat 0, ``second_beat``
+   * - 6
+     - ``mdout_flit`` with beat 1, when its credit is there
 
 Tickets and credits
 -------------------
@@ -227,7 +258,7 @@ two ``mdout`` credits for its beats.
      - adds
      - subtracts
    * - free outgoing buffers (32 after reset)
-     - a line's beat 1 read for ``mdout``
+     - a line read for ``mdout``
      - a read issued, a ticket set aside
    * - free ``memreq`` credits
      - ``memreq_credit``
