@@ -544,7 +544,9 @@ V valid lines that demand does not touch cost V / 4P of the data-array port:
 0.68 for a full cache at P = 6,000. A stream of one line per two cycles in one
 direction holds only while V / 4P stays within 0.5 (about 12,000 idle lines).
 For a while it can hold beyond that, because the passes may fall behind until
-the deadline rule stops them.
+the deadline rule stops them. A read stream and a write stream together, each
+at one line per two cycles, take every slot of the port, so the idle lines are
+then refreshed only by urgent sweeps, whose slots the streams give up.
 
 Data path
 ---------
