@@ -797,7 +797,7 @@ def pending_visit(vec, phase_index, pending_lines, centre):
 def decay():
     vec = Vectors("decay")
     vec.note("preload")
-    vec.ring_write(HOP_TOP, REG_PHASE_LEN, 7904)
+    vec.ring_write(HOP_TOP, REG_PHASE_LEN, 7472)
     vec.block(0, 2048, 1, 0xD00, m.STATE_E, 0)
     vec.sync()
     vec.ring_write(HOP_TOP, REG_N_DIRTY, 0)
@@ -813,7 +813,7 @@ def decay():
 def deadline():
     vec = Vectors("deadline")
     vec.note("preload")
-    vec.ring_write(HOP_TOP, REG_PHASE_LEN, 7904)
+    vec.ring_write(HOP_TOP, REG_PHASE_LEN, 7472)
     vec.ring_write(HOP_TOP, REG_N_DIRTY, 0)
     vec.block(0, 1400, 2, 0xC00, m.STATE_E, 0)
     vec.block(1400, 64, 1, 0xC00, m.STATE_M, 1)

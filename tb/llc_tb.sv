@@ -413,8 +413,12 @@ module llc_tb;
     scan_en = 1'b0;
     scan_in = '0;
     set_core_state(1);
-    repeat (10) @(posedge core_clk);
+
+    // Hold the core in reset until the ring reset has been low for more than eight ring cycles
+    repeat (POWER_ON_RING_CYCLES + 1) @(posedge ring_clk);
+    #2.5;
     ring_rst_n = 1'b1;
+    @(posedge core_clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
     set_core_state(2);
@@ -1712,10 +1716,10 @@ module llc_tb;
     // Illegal and changed phase length
     $display("case: phase length (cycle %0d)", cycle);
     u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'd4479, error);
-    u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'd7905, error);
+    u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX + 1), error);
     u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'd0, error);
     u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'hFFFF, error);
-    u_ring.expect_read(HOP_TOP, REG_PHASE_LEN, 16'd7904, "PHASE_LEN");
+    u_ring.expect_read(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX), "PHASE_LEN");
     wait_phase(4, 4500);
     ring_write(HOP_TOP, REG_PHASE_LEN, 16'd4480);
 
@@ -1725,7 +1729,7 @@ module llc_tb;
     fork
       begin
         repeat (100) @(posedge core_clk);
-        ring_write(HOP_TOP, REG_PHASE_LEN, 16'd7904);
+        ring_write(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX));
       end
     join_none
     b5 = phase_start[5];
@@ -1781,8 +1785,9 @@ module llc_tb;
     install_hit_line();
     hold_upper_line();
 
-    // The pass of phase 3 in sub-bank 3 holds 1,908 lines against a base 31,616 cycles old, so it is not urgent.
-    // Had the 2,385 drops of the interval before not been counted, it would be, and its visits would delay requests.
+    // The pass of phase 3 in sub-bank 3 starts with 1,908 lines and 512 sets ahead of it against a base 29,888
+    // cycles old, which the rule counts as 39,248 cycles at most, so it is not urgent. Had the 2,385 drops of the
+    // interval before not been counted, it would be, and its visits would delay requests.
     $display("case: phase 3 line count (cycle %0d)", cycle);
     probe_phase_lines();
     check_lower_drop();
@@ -2202,7 +2207,7 @@ module llc_tb;
   // Line counts under repeated hits: a LOOKUP hit leaves its line valid and in its phase, so it must leave the count
   // of the deadline rule alone. One line of phase 2 in sub-bank 1 takes 4,600 hits, which would put W of the next
   // pass of phase 2 at 4,600 if a hit counted as a new line, and make the sweep urgent at once against a base
-  // 31,616 cycles old. LOOKUPs of the line in every cycle across the start of that pass must then be answered in
+  // 29,888 cycles old. LOOKUPs of the line in every cycle across the start of that pass must then be answered in
   // six cycles.
   localparam int REPEATED_HITS = 4600;
   localparam int HIT_PROBES = 300;
@@ -2244,9 +2249,10 @@ module llc_tb;
 
   // Deadline rule under LOOKUPs: clean lines of phase 0 in way 0 of most sets of sub-bank 0 and in way 1 of half of
   // them. LOOKUPs of them in every cycle from the start of the next pass of phase 0 keep its visits out of the
-  // pipeline. A LOOKUP hit leaves its line in phase 0, so W keeps every line that the pass has not visited, and the
-  // sweep must turn urgent once the base is R - G - 4 x W cycles old, and not before. Its visits then delay the
-  // LOOKUPs. W stays below 1,024, so that a count 1,024 too high would turn the sweep urgent 4,096 cycles early.
+  // pipeline, so all 512 sets stay ahead of it. A LOOKUP hit leaves its line in phase 0, so W keeps every line that
+  // the pass has not visited, and the sweep must turn urgent once the base is R - G - 4 x W - 3 x 512 cycles old, and
+  // not before. Its visits then delay the LOOKUPs. W stays below 1,024, so that a count 1,024 too high would turn the
+  // sweep urgent 4,096 cycles early.
   localparam int URGENT_BATCH = 16;
   localparam int URGENT_SLOTS = 768;
   logic [39:0] urgent_lines[$];
@@ -2322,18 +2328,19 @@ module llc_tb;
 
     // Allow 400 cycles for the registers of the rule and the arbitration. The lines of the case are a lower bound
     // of W, so the sweep can only turn urgent earlier.
-    latest = phase_start[12] + longint'(RETENTION) - 128 - 4 * longint'(urgent_lines.size()) + 400;
+    latest = urgent_cycle(phase_start[12], urgent_lines.size(), PASS_SETS) + 400;
     while (cycle < start - 20)
       @(posedge core_clk);
 
-    // Count every line of sub-bank 0 that may still be valid. That count bounds W and every sum of the rule from
-    // above, and with P at 7,904 no term beyond the running pass can come first, so the sweep cannot turn urgent
-    // before the base is R - G - 4 x (count) cycles old.
+    // Count every line of sub-bank 0 that may still be valid. That count and the 16 sweep credits bound the
+    // commands of every sum of the rule from above. The base of each later pass is a whole phase of 7,472 cycles
+    // younger, more than the 1,536 cycles of visits that its term adds, so no term beyond the running pass can come
+    // first, and the sweep cannot turn urgent before the base is R - G - 4 x (16 + count) - 3 x 512 cycles old.
     bank_lines = 0;
     foreach (u_sb.shadow[key])
       if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'd0)
         bank_lines++;
-    earliest = phase_start[12] + longint'(RETENTION) - 128 - 4 * longint'(bank_lines);
+    earliest = urgent_cycle(phase_start[12], SWEEP_CREDITS + bank_lines, PASS_SETS);
     $display("case: urgent pass under LOOKUPs (cycle %0d), %0d lines in sub-bank 0, urgent from cycle %0d to %0d",
              cycle, bank_lines, earliest, latest);
     delayed = -1;
@@ -2379,6 +2386,8 @@ module llc_tb;
   endtask
 
   // Deadline rule: two phases each holding half of the valid lines, demand on every slot it can take
+  localparam longint DEADLINE_DEMAND_END = 50300;
+
   task automatic test_deadline();
     /*verilator no_inline_task*/
     int     k;
@@ -2392,7 +2401,7 @@ module llc_tb;
     u_sb.shadow_m = 1;
     run_vectors("deadline");
     scan_enabled = 1;
-    $display("deadline: 2,864 lines in phase 0 and 3,120 in phase 1 (256 of them the demand lines), 128 of them dirty with count 0, P = 7,904; demand goes to sub-banks 0 and 2");
+    $display("deadline: 2,864 lines in phase 0 and 3,120 in phase 1 (256 of them the demand lines), 128 of them dirty with count 0, P = 7,472; demand goes to sub-banks 0 and 2");
     stream_writes = 0;
     stream_reads = 0;
     // Demand goes to the banks of group 0 alone, so that it can take every slot of that group
@@ -2407,8 +2416,8 @@ module llc_tb;
             read_lines.push_back(make_line(29'hB00 + 29'(way), 11'(set_index)));
         end
     fork
-      demand_stream(54000);
-      report_demand(54000, 4096, "demand");
+      demand_stream(DEADLINE_DEMAND_END);
+      report_demand(DEADLINE_DEMAND_END, 4096, "demand");
     join
     wait_quiet(0, "deadline");
     $display("deadline: %0d writes and %0d reads sent, %0d lines read and %0d written back on mdout",
@@ -2416,8 +2425,9 @@ module llc_tb;
              u_sb.writebacks[2] + u_sb.writebacks[3]);
     if (u_sb.writebacks[0] + u_sb.writebacks[1] + u_sb.writebacks[2] + u_sb.writebacks[3] == 0)
       fail("no writeback shared mdout with the read stream");
-    // Let passes that demand held back finish before the pass counters are read
-    repeat (4000) @(posedge core_clk);
+    // Read the pass counters late in the next phase, once the passes that demand held back have caught up and
+    // before another pass is queued
+    wait_phase(phase_start.size(), PHASE_LEN_MAX - 1500);
     ring_read(HOP_DATA, REG_THROTTLED, throttled);
     $display("deadline: THROTTLED %0d cycles, %0d refreshes", throttled,
              u_array.commands[0][3] + u_array.commands[1][3] + u_array.commands[2][3] + u_array.commands[3][3]);
@@ -2434,10 +2444,11 @@ module llc_tb;
   endtask
 
   // Deadline rule by age alone: at the start of a pass, every line of the sub-bank is set to I while requests hold
-  // the pass back, so W falls to zero while the visits wait. With no line left the sweep must turn urgent when its
-  // base is R - G cycles old, and not before, and its urgent visits send no command. A count that missed the lines
-  // set to I ahead of the pass would turn it urgent 4 W cycles early. With phases of 4,480 cycles from the pass on,
-  // three more passes are queued behind it before then, each with its own base.
+  // the pass back, so W falls to zero while the visits wait. With no line left and all 512 sets still to visit, the
+  // sweep must turn urgent when its base is R - G - 3 x 512 cycles old, and not before, and its urgent visits send no
+  // command. A count that missed the lines set to I ahead of the pass would turn it urgent 4 W cycles early, and a
+  // test without the visits 1,536 cycles late. With phases of 4,480 cycles from the pass on, three more passes are
+  // queued behind it before then, each with its own base a whole phase younger.
   localparam int HOLD_SETTLE = 16;
 
   function automatic logic [39:0] hold_line(input int bank, input int half);
@@ -2510,8 +2521,8 @@ module llc_tb;
     foreach (u_sb.shadow[key])
       if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'(bank))
         bank_lines++;
-    earliest = base + longint'(RETENTION) - 128 - 4 * longint'(bank_lines);
-    latest = base + longint'(RETENTION) - 128 + 400;
+    earliest = urgent_cycle(base, SWEEP_CREDITS + bank_lines, PASS_SETS);
+    latest = urgent_cycle(base, 0, PASS_SETS) + 400;
     $display("%0d lines of sub-bank %0d set to I by cycle %0d, %0d may still be valid; urgent from cycle %0d to %0d",
              cleared, bank, cycle, bank_lines, earliest, latest);
     delayed = -1;
@@ -2561,10 +2572,10 @@ module llc_tb;
     $display("case: no dropped pass (cycle %0d)", cycle);
     k = phase_start.size();
     wait_phase(k, 100);
-    ring_write(HOP_TOP, REG_PHASE_LEN, 16'd7904);
+    ring_write(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX));
     caught_up = 0;
     for (int j = 1; j <= tries && !caught_up; j++) begin
-      wait_phase(k + j, 7904 - 600);
+      wait_phase(k + j, PHASE_LEN_MAX - 600);
       caught_up = 1;
       for (int b = 0; b < 4; b++) begin
         ring_read(b + 1, REG_PASSES, passes[b]);
@@ -3444,7 +3455,7 @@ module llc_tb;
     ids.push_back(u_ring.post(2'd1, 3'(HOP_TOP), 8'h04, 16'h0, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd1, 3'(HOP_TOP), 8'h0A, 16'h0, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_PHASE_LEN, 16'd4479, 16'h0, 0, '0));
-    ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_PHASE_LEN, 16'd7905, 16'h0, 0, '0));
+    ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_PHASE_LEN, 16'(PHASE_LEN_MAX + 1), 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_N_DIRTY, 16'd7, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_M_CLEAN, 16'd7, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_M_CLEAN, 16'hFFFF, 16'h0, 0, '0));

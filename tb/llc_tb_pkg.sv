@@ -39,6 +39,22 @@ package llc_tb_pkg;
   localparam int LOOKUP_LATENCY  = 6;
   localparam int RING_LATENCY    = 8;
   localparam int RING_FIRST_FRAME = 16;
+  localparam int POWER_ON_RING_CYCLES = 8;
+
+  // Deadline rule and refresh budget of the specification
+  localparam int PHASE_LEN_MIN   = 4480;
+  localparam int PHASE_LEN_MAX   = 7472;
+  localparam int DEADLINE_GUARD  = 128;
+  localparam int COMMAND_COST    = 4;
+  localparam int VISIT_COST      = 3;
+  localparam int PASS_SETS       = 512;
+  localparam int SWEEP_CREDITS   = 16;
+  localparam int PASSES_OUTSTANDING_MAX = 7;
+
+  // Cycle at which the urgency test holds for a pass of this base, with commands and sets of work ahead of its end
+  function automatic longint urgent_cycle(input longint base, input longint commands, input longint sets);
+    return base + RETENTION - DEADLINE_GUARD - COMMAND_COST * commands - VISIT_COST * sets;
+  endfunction
 
   // Ring registers
   localparam logic [7:0] REG_ID          = 8'h00;

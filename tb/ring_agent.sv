@@ -154,7 +154,7 @@ module ring_agent
     end else if (node == HOP_TOP) begin
       case (addr)
         REG_PHASE_LEN: begin
-          if (op == 2'd2) error = value < 16'd4480 || value > 16'd7904;
+          if (op == 2'd2) error = value < 16'(PHASE_LEN_MIN) || value > 16'(PHASE_LEN_MAX);
           else rdata = phase_len;
         end
         REG_N_DIRTY: begin
