@@ -25,6 +25,7 @@ module data_array_model
   bit           written [ROWS];
   int           pending_writes [ROWS];
   longint       last_refresh [ROWS];
+  int           refreshes [ROWS];
   logic [575:0] row_errors [int];
 
   // Slot ownership and read pipeline
@@ -41,16 +42,22 @@ module data_array_model
   int           commands [4][4];
   int           inject_armed;
 
+  // Decayed rows reported since the last core reset; one decayed row already fails the run, so the log names eight
+  localparam int DECAY_REPORTS = 8;
+  int           decay_reports;
+
   initial begin
     for (int r = 0; r < ROWS; r++) begin
       written[r] = 0;
       restored[r] = 0;
       pending_writes[r] = 0;
       last_refresh[r] = -REFRESH_REPEAT;
+      refreshes[r] = 0;
     end
     reads_issued = 0;
     reset_grace = 0;
     inject_armed = 0;
+    decay_reports = 0;
     da_rvalid = 0;
     da_rdata = '0;
     for (int b = 0; b < 4; b++)
@@ -70,9 +77,11 @@ module data_array_model
       written[r] = 0;
       pending_writes[r] = 0;
       last_refresh[r] = -REFRESH_REPEAT;
+      refreshes[r] = 0;
     end
     row_errors.delete();
     reads_issued = 0;
+    decay_reports = 0;
     returns.delete();
     for (int b = 0; b < 4; b++)
       for (int o = 0; o < 4; o++)
@@ -192,12 +201,14 @@ module data_array_model
           if (!written[row]) begin
             fail($sformatf("cycle %0d: read of bank %0d set %0d way %0d, which was never written",
                            cycle, cmd_bank, cmd_set, cmd_way));
-          end else if (cycle - restored[row] >= RETENTION) begin
+          end else if (cycle - restored[row] >= RETENTION && decay_reports < DECAY_REPORTS) begin
+            decay_reports++;
             fail($sformatf("cycle %0d: decayed line read, bank %0d set %0d way %0d not restored for %0d cycles",
                            cycle, cmd_bank, cmd_set, cmd_way, cycle - restored[row]));
           end
           restored[row] = cycle;
           last_refresh[row] = -REFRESH_REPEAT;
+          refreshes[row] = 0;
           entry.index = reads_issued;
           entry.bank = cmd_bank;
           entry.local_set = cmd_set;
@@ -216,6 +227,7 @@ module data_array_model
           written[row] = 1;
           restored[row] = cycle;
           last_refresh[row] = -REFRESH_REPEAT;
+          refreshes[row] = 0;
           if (row_errors.exists(row))
             row_errors.delete(row);
           if (pending_writes[row] > 0)
@@ -231,7 +243,9 @@ module data_array_model
           if (!written[row] && pending_writes[row] == 0) begin
             fail($sformatf("cycle %0d: refresh of bank %0d set %0d way %0d, which was never written",
                            cycle, cmd_bank, cmd_set, cmd_way));
-          end else if (written[row] && pending_writes[row] == 0 && cycle - restored[row] >= RETENTION) begin
+          end else if (written[row] && pending_writes[row] == 0 && cycle - restored[row] >= RETENTION &&
+                       decay_reports < DECAY_REPORTS) begin
+            decay_reports++;
             fail($sformatf("cycle %0d: decayed line refreshed, bank %0d set %0d way %0d not restored for %0d cycles",
                            cycle, cmd_bank, cmd_set, cmd_way, cycle - restored[row]));
           end
@@ -240,6 +254,7 @@ module data_array_model
                            cycle, cmd_bank, cmd_set, cmd_way, cycle - last_refresh[row]));
           restored[row] = cycle;
           last_refresh[row] = cycle;
+          refreshes[row]++;
         end
         default: ;
       endcase

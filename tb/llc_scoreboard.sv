@@ -50,6 +50,7 @@ module llc_scoreboard
     int unsigned prev_id;
     longint      restore_cycle;
     longint      drop_cycle;
+    int          drop_refreshes;
     longint      write_cycle;
     int          writes_pending;
     longint      clean_cycle;
@@ -313,6 +314,7 @@ module llc_scoreboard
     s.prev_id = data_id;
     s.restore_cycle = cycle;
     s.drop_cycle = drop_after(dirty);
+    s.drop_refreshes = shadow_m;
     s.write_cycle = -100000;
     s.writes_pending = 0;
     s.clean_cycle = -100000;
@@ -429,6 +431,7 @@ module llc_scoreboard
         requests[txid].data_id = s.data_id;
         shadow[key].restore_cycle = cycle;
         shadow[key].drop_cycle = drop_after(s.dirty);
+        shadow[key].drop_refreshes = shadow_m;
       end
       OP_WRITE: begin
         requests[txid].rsp_state = s.state;
@@ -438,6 +441,7 @@ module llc_scoreboard
         shadow[key].write_cycle = cycle;
         shadow[key].restore_cycle = cycle;
         shadow[key].drop_cycle = drop_after(1);
+        shadow[key].drop_refreshes = shadow_m;
         ew.local_set = local_of_set(r.line[10:0]);
         ew.way = s.way;
         ew.data_id = r.data_id;
@@ -677,6 +681,7 @@ module llc_scoreboard
                      cycle, c.line, cycle - version_sampled[version]));
     shadow[key].restore_cycle = cycle;
     shadow[key].drop_cycle = drop_after(0);
+    shadow[key].drop_refreshes = shadow_m;
     shadow[key].clean_cycle = c.made;
   endfunction
 

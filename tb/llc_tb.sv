@@ -915,9 +915,8 @@ module llc_tb;
       4: begin
         wait_quiet(0, "write stream");
         in_window = 0;
-        figure_in = real'(in_beats) / 2.0 / real'(in_last_cycle - in_first_cycle + 1);
         $display("write stream: %0d lines in %0d cycles, %0.3f lines per cycle", in_beats / 2,
-                 in_last_cycle - in_first_cycle + 1, figure_in);
+                 in_last_cycle - in_first_cycle + 1, real'(in_beats) / 2.0 / real'(in_last_cycle - in_first_cycle + 1));
       end
       5: begin
         out_window = 1;
@@ -926,9 +925,9 @@ module llc_tb;
       6: begin
         wait_quiet(0, "read stream");
         out_window = 0;
-        figure_out = real'(out_beats) / 2.0 / real'(out_last_cycle - out_first_cycle + 1);
         $display("read stream: %0d lines in %0d cycles, %0.3f lines per cycle", out_beats / 2,
-                 out_last_cycle - out_first_cycle + 1, figure_out);
+                 out_last_cycle - out_first_cycle + 1,
+                 real'(out_beats) / 2.0 / real'(out_last_cycle - out_first_cycle + 1));
       end
       7: begin
         refresh_window = 1;
@@ -1075,6 +1074,7 @@ module llc_tb;
     $display("stream: the cache starts empty; 2,048 clean lines (two ways of sets 0 to 1,023) are filled before the streams");
     run_vectors("stream");
     lines_ahead();
+    both_links_case();
   endtask
 
   // Passes with no demand
@@ -1494,6 +1494,97 @@ module llc_tb;
     wait_quiet(0, "lines ahead");
   endtask
 
+  // Both data links busy: 128 clean lines in way 0 of sets 1,024 to 1,151, 32 in each sub-bank, then READs and WRITEs
+  // of them in turn, one request per cycle, 8,000 in all. The data of each WRITE goes out 16 WRITEs ahead, so mdin
+  // carries a beat whenever the slice returns a credit. Each link must carry 0.5 lines per cycle over the middle
+  // 7,200 responses.
+  localparam int BOTH_LINES = 128;
+  localparam int BOTH_REQUESTS = 8000;
+  localparam int BOTH_EDGE = 400;
+  localparam real LINK_RATE = 0.5;
+
+  bit     both_window;
+  int     both_first_response;
+  longint both_from;
+  longint both_to;
+  int     both_in_beats;
+  int     both_out_beats;
+  initial both_window = 0;
+
+  always @(posedge core_clk) begin
+    int answered;
+    if (rst_n && both_window) begin
+      answered = u_sb.responses - both_first_response;
+      if (answered >= BOTH_EDGE && answered < BOTH_REQUESTS - BOTH_EDGE) begin
+        if (both_from < 0)
+          both_from = cycle;
+        both_to = cycle;
+        both_in_beats += int'(mdin_valid);
+        both_out_beats += int'(mdout_valid);
+      end
+    end
+  end
+
+  task automatic both_links_case();
+    /*verilator no_inline_task*/
+    localparam int LEAD = 16;
+    logic [39:0] lines[$];
+    request_t    r;
+    int          txid;
+    int unsigned id_base;
+    logic [511:0] data;
+    longint      start;
+    $display("case: both data links busy (cycle %0d)", cycle);
+
+    // Restore the lines, which the shadow model then follows
+    shadow_fill = 1;
+    for (int i = 0; i < BOTH_LINES; i++) begin
+      lines.push_back(make_line(29'hA80, 11'(1024 + i)));
+      fill_clean_line(lines[i], 0);
+    end
+    wait_quiet(0, "both links lines");
+
+    // WRITE and READ in turn, each WRITE's data sent ahead
+    id_base = next_data_id;
+    next_data_id += BOTH_REQUESTS / 2;
+    for (int k = 0; k < LEAD; k++) begin
+      data = line_data(id_base + k);
+      u_mdin.push(data[255:0], 0, 0);
+      u_mdin.push(data[511:256], 0, 0);
+    end
+    both_first_response = u_sb.responses;
+    both_from = -1;
+    both_in_beats = 0;
+    both_out_beats = 0;
+    both_window = 1;
+    start = cycle;
+    for (int i = 0; i < BOTH_REQUESTS / 2; i++) begin
+      if (i + LEAD < BOTH_REQUESTS / 2) begin
+        data = line_data(id_base + i + LEAD);
+        u_mdin.push(data[255:0], 0, 0);
+        u_mdin.push(data[511:256], 0, 0);
+      end
+      r = make_expect(OP_WRITE, lines[i % BOTH_LINES], 0, 0, 0, id_base + i, 0, 0, 0, 0, '0);
+      r.shadow = 1;
+      issue(r, F_NO_GAP | F_DATA_SENT, txid);
+      shadow_request(OP_READ, lines[(i + BOTH_LINES / 2) % BOTH_LINES], 0, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "both links");
+    both_window = 0;
+    u_sb.check_quiet("both links");
+    shadow_fill = 0;
+
+    // Lines per cycle on each link over the middle responses
+    figure_in = real'(both_in_beats) / 2.0 / real'(both_to - both_from + 1);
+    figure_out = real'(both_out_beats) / 2.0 / real'(both_to - both_from + 1);
+    $display("both links: %0d requests from cycle %0d to %0d; over responses %0d to %0d, cycles %0d to %0d, %0.3f lines per cycle in and %0.3f out",
+             BOTH_REQUESTS, start, cycle, BOTH_EDGE, BOTH_REQUESTS - BOTH_EDGE - 1, both_from, both_to, figure_in,
+             figure_out);
+    if (figure_in < LINK_RATE || figure_out < LINK_RATE)
+      fail($sformatf("cycle %0d: both links busy: %0.3f lines per cycle on mdin and %0.3f on mdout, below %0.1f",
+                     cycle, figure_in, figure_out, LINK_RATE));
+  endtask
+
   // Cancel the reservations that shadow LOOKUPs made by missing
   task automatic cancel_reservations();
     /*verilator no_inline_task*/
@@ -1533,7 +1624,9 @@ module llc_tb;
     end
   endtask
 
-  // Every line that cannot have been dropped yet must have been restored within the retention time
+  // Every line that cannot have been dropped yet must have been restored within the retention time. A pass drops a
+  // clean line only at count 0, and only its refreshes count the line down from the m of its restore, so a line
+  // whose row has had fewer refreshes than that since its restore is still valid whatever the time.
   bit scan_enabled;
   int scan_failures;
   initial begin
@@ -1545,10 +1638,11 @@ module llc_tb;
     int row;
     if (rst_n && scan_enabled && cycle % 1024 == 0) begin
       foreach (u_sb.shadow[key]) begin
-        if (u_sb.shadow[key].valid == 1 && cycle >= u_sb.shadow[key].drop_cycle)
+        row = row_of(bank_of_set(11'(key)), local_of_set(11'(key)), u_sb.shadow[key].way);
+        if (u_sb.shadow[key].valid == 1 && cycle >= u_sb.shadow[key].drop_cycle &&
+            u_array.refreshes[row] >= u_sb.shadow[key].drop_refreshes)
           u_sb.shadow[key].valid = 2;
         if (u_sb.shadow[key].valid == 1) begin
-          row = row_of(bank_of_set(11'(key)), local_of_set(11'(key)), u_sb.shadow[key].way);
           if (u_array.pending_writes[row] == 0 && cycle - u_array.restored[row] >= RETENTION && scan_failures < 8) begin
             scan_failures++;
             fail($sformatf("cycle %0d: line %h (bank %0d set %0d way %0d) not restored for %0d cycles",
@@ -2441,6 +2535,7 @@ module llc_tb;
       k++;
     aged_pass_case(3, k, 0);
     aged_pass_case(0, phase_start.size() + 1, 1);
+    busy_pipeline_case();
   endtask
 
   // Deadline rule by age alone: at the start of a pass, every line of the sub-bank is set to I while requests hold
@@ -2590,6 +2685,388 @@ module llc_tb;
                      cycle, phase_start.size() - 1));
   endtask
 
+  // Pass deadlines: every pass ends before its base + R. The base of the pass queued at phase change j is the start
+  // of phase change j - 4, and a reset places the starts of phases 1 to 3 at 3, 2 and 1 shortest phases before it.
+  function automatic longint pass_due(input int j);
+    if (j >= 4)
+      return phase_start[j - 4] + RETENTION;
+    return phase_start[0] - longint'(4 - j) * PHASE_LEN_MIN + RETENTION;
+  endfunction
+
+  // A counter read over the ring is up to 16 ring cycles old, and a pass is counted a few cycles after its last
+  // command, so each check looks at the passes due and the phase changes made this many cycles before the answer
+  localparam int PASSES_SLACK = 300;
+  localparam int PASSES_PERIOD = 1000;
+
+  bit passes_watching;
+  bit passes_watcher_running;
+  logic [3:0] passes_reported [4];
+  int passes_changes_shown;
+  initial begin
+    passes_watching = 0;
+    passes_watcher_running = 0;
+  end
+
+  // PASSES of every sub-bank against the phase changes: no fewer than the passes due, no more than the phase
+  // changes, and at most seven outstanding
+  task automatic check_passes(input string where);
+    /*verilator no_inline_task*/
+    int          ids [4];
+    logic [46:0] frame;
+    int          passes [4];
+    int          changes;
+    int          changes_then;
+    int          due;
+    longint      seen;
+    for (int b = 0; b < 4; b++)
+      ids[b] = u_ring.post(2'd1, 3'(b + 1), REG_PASSES, 16'hFFFF, 16'h0, 0, '0);
+    for (int b = 0; b < 4; b++) begin
+      u_ring.wait_result(ids[b], frame);
+      passes[b] = frame[0] ? -1 : int'(frame[17:2]);
+    end
+    seen = cycle - PASSES_SLACK;
+    changes = phase_start.size() - 1;
+    changes_then = 0;
+    due = 0;
+    for (int j = 1; j <= changes; j++) begin
+      if (phase_start[j] <= seen)
+        changes_then = j;
+      if (pass_due(j) <= seen)
+        due = j;
+    end
+    if (changes != passes_changes_shown) begin
+      $display("%s: cycle %0d (%0d after the release), %0d phase changes, %0d passes due, PASSES %0d %0d %0d %0d",
+               where, cycle, cycle - release_cycle, changes, due, passes[0], passes[1], passes[2], passes[3]);
+      passes_changes_shown = changes;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (passes[b] < 0 && !passes_reported[b][0]) begin
+        fail($sformatf("cycle %0d: %s: read of PASSES of sub-bank %0d refused", cycle, where, b));
+        passes_reported[b][0] = 1;
+      end
+      if (passes[b] >= 0 && passes[b] < due && !passes_reported[b][1]) begin
+        fail($sformatf("cycle %0d: %s: PASSES of sub-bank %0d is %0d, but pass %0d was due by cycle %0d", cycle, where,
+                       b, passes[b], due, pass_due(due)));
+        passes_reported[b][1] = 1;
+      end
+      if (passes[b] > changes && !passes_reported[b][2]) begin
+        fail($sformatf("cycle %0d: %s: PASSES of sub-bank %0d is %0d, more than the %0d phase changes", cycle, where,
+                       b, passes[b], changes));
+        passes_reported[b][2] = 1;
+      end
+      if (passes[b] >= 0 && changes_then - passes[b] > PASSES_OUTSTANDING_MAX && !passes_reported[b][3]) begin
+        fail($sformatf("cycle %0d: %s: PASSES of sub-bank %0d is %0d after %0d phase changes, %0d passes outstanding",
+                       cycle, where, b, passes[b], changes_then, changes_then - passes[b]));
+        passes_reported[b][3] = 1;
+      end
+    end
+  endtask
+
+  // Check PASSES every 1,000 cycles until told to stop
+  task automatic watch_passes(input string where);
+    /*verilator no_inline_task*/
+    passes_watching = 1;
+    passes_watcher_running = 1;
+    passes_changes_shown = -1;
+    for (int b = 0; b < 4; b++)
+      passes_reported[b] = '0;
+    fork
+      begin
+        while (passes_watching) begin
+          repeat (PASSES_PERIOD) @(posedge core_clk);
+          if (passes_watching)
+            check_passes(where);
+        end
+        passes_watcher_running = 0;
+      end
+    join_none
+  endtask
+
+  // Check once more at a given cycle, then stop the watch
+  task automatic end_passes_watch(input longint last_check, input string where);
+    /*verilator no_inline_task*/
+    while (cycle < last_check)
+      @(posedge core_clk);
+    passes_watching = 0;
+    while (passes_watcher_running)
+      @(posedge core_clk);
+    check_passes(where);
+  endtask
+
+  // Rows that a pass must refresh within R of their restore
+  int     refresh_rows[$];
+  longint refresh_from[$];
+
+  // The first row past R without a refresh fails the case at once, and the report counts the others
+  bit     refresh_reported;
+  string  refresh_case;
+
+  always @(posedge core_clk) begin
+    foreach (refresh_rows[i])
+      if (!refresh_reported && u_array.restored[refresh_rows[i]] == refresh_from[i] &&
+          cycle - refresh_from[i] >= RETENTION) begin
+        refresh_reported = 1;
+        fail($sformatf("cycle %0d: %s: line in set %0d way %0d of sub-bank %0d restored at cycle %0d and not refreshed within %0d cycles",
+                       cycle, refresh_case, refresh_rows[i] / 8 % 512, refresh_rows[i] % 8, refresh_rows[i] / 4096,
+                       refresh_from[i], RETENTION));
+      end
+  end
+
+  // Wait until every listed row has been restored again, or until one is past R
+  function automatic bit rows_refreshed();
+    foreach (refresh_rows[i])
+      if (u_array.restored[refresh_rows[i]] == refresh_from[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit rows_overdue();
+    foreach (refresh_rows[i])
+      if (u_array.restored[refresh_rows[i]] == refresh_from[i] && cycle - refresh_from[i] >= RETENTION)
+        return 1;
+    return 0;
+  endfunction
+
+  // Report the latest first refresh of the listed rows and stop watching them
+  task automatic report_rows(input string where);
+    /*verilator no_inline_task*/
+    longint latest;
+    int     late;
+    latest = 0;
+    late = 0;
+    foreach (refresh_rows[i]) begin
+      if (u_array.restored[refresh_rows[i]] == refresh_from[i])
+        late++;
+      else if (u_array.restored[refresh_rows[i]] - refresh_from[i] > latest)
+        latest = u_array.restored[refresh_rows[i]] - refresh_from[i];
+    end
+    $display("%s: %0d lines watched, %0d not refreshed, the latest refresh %0d cycles after its restore (cycle %0d)",
+             where, refresh_rows.size(), late, latest, cycle);
+    refresh_rows.delete();
+    refresh_from.delete();
+  endtask
+
+  // Note the rows of lines just restored
+  task automatic watch_rows(input logic [39:0] lines[$], input int ways[$], input string where);
+    /*verilator no_inline_task*/
+    int row;
+    refresh_rows.delete();
+    refresh_from.delete();
+    refresh_reported = 0;
+    refresh_case = where;
+    foreach (lines[i]) begin
+      row = row_of(bank_of_set(lines[i][10:0]), local_of_set(lines[i][10:0]), 3'(ways[i]));
+      refresh_rows.push_back(row);
+      refresh_from.push_back(u_array.restored[row]);
+    end
+  endtask
+
+  // LOOKUP and FILL of a clean line into an expected way
+  task automatic fill_clean_line(input logic [39:0] line, input int way);
+    /*verilator no_inline_task*/
+    request_t r;
+    int       txid;
+    r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'(way), 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    issue(r, F_NO_GAP, txid);
+    r = make_expect(OP_FILL, line, 3'(way), 2'd2, 1'b0, next_data_id, RSP_FILL_ACK, 3'(way), 2'd2, 1'b0, '0);
+    next_data_id++;
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  // Core reset with the given configuration. The first phase after a reset lasts 6,000 cycles whatever PHASE_LEN
+  // holds, and the bench's timeline knows the phase length only with the reset value at the release. So the reset
+  // value is written just after a phase change and the reset follows before the next one, and another P is written
+  // once the ring answers again, long before the first phase change.
+  task automatic reset_with(input int phase_len, input int n, input int m);
+    /*verilator no_inline_task*/
+    wait_phase(phase_start.size(), 100);
+    ring_write(HOP_TOP, REG_PHASE_LEN, 16'd6000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 16'(n));
+    ring_write(HOP_TOP, REG_M_CLEAN, 16'(m));
+    pulse_core_reset(20, 0);
+    wait_ready();
+    fork
+      settle_ring_after_reset();
+    join_none
+    u_sb.shadow_n = n;
+    u_sb.shadow_m = m;
+    u_sb.shadow_p_min = phase_len < 6000 ? phase_len : 6000;
+    if (phase_len != 6000)
+      fork
+        begin
+          while (u_ring.core_state != 0)
+            @(posedge core_clk);
+          ring_write(HOP_TOP, REG_PHASE_LEN, 16'(phase_len));
+        end
+      join_none
+  endtask
+
+  // Pipeline of one sub-bank kept busy: 14 clean lines of phase 0 in sub-bank 2, six in sets 0, 3, 100, 255, 400 and
+  // 511 and eight in set 200, restored in the first 300 cycles after a reset with the reset values (P = 6,000). From
+  // then on a LOOKUP of a set 200 line takes every pipeline cycle that the mreq credits allow, so the sweep visits
+  // sets only when it is urgent. The pass of phase 0 in the second interval must still refresh the 14 lines before
+  // its base + R, which is R after the reset, with 3 x 512 visits of the passes of phases 1 to 3 ahead of it.
+  localparam int BUSY_BANK = 2;
+  localparam int BUSY_SET = 200;
+
+  function automatic logic [39:0] busy_line(input int local_set, input int way);
+    return make_line(29'h1F80 + 29'(way), set_of_local(2'(BUSY_BANK), 9'(local_set)));
+  endfunction
+
+  task automatic busy_pipeline_case();
+    /*verilator no_inline_task*/
+    request_t    r;
+    int          txid;
+    int          lookups;
+    logic [39:0] lines[$];
+    int          ways[$];
+    int          sets[6] = '{0, 3, 100, 255, 400, 511};
+    $display("case: pipeline of sub-bank %0d kept busy by LOOKUPs (cycle %0d)", BUSY_BANK, cycle);
+    watchdog_limit = cycle + 62000;
+
+    // Reset with the reset values and 64 mrsp credits returned at once
+    far_end_policy(LINK_MRSP, 64, 0, 0);
+    reset_with(6000, 2, 1);
+
+    // Restore the lines in phase 0
+    for (int i = 0; i < 6; i++) begin
+      lines.push_back(busy_line(sets[i], 0));
+      ways.push_back(0);
+    end
+    for (int w = 0; w < 8; w++) begin
+      lines.push_back(busy_line(BUSY_SET, w));
+      ways.push_back(w);
+    end
+    foreach (lines[i])
+      fill_clean_line(lines[i], ways[i]);
+    wait_quiet(0, "busy pipeline lines");
+    watch_rows(lines, ways, "busy pipeline");
+    $display("busy pipeline: %0d lines restored by cycle %0d, %0d cycles after the release", lines.size(), cycle,
+             cycle - release_cycle);
+
+    // Look the set 200 lines up until every line has been refreshed or one is overdue
+    watch_passes("busy pipeline");
+    lookups = 0;
+    while (!rows_refreshed() && !rows_overdue()) begin
+      r = make_expect(OP_LOOKUP, busy_line(BUSY_SET, lookups % 8), 0, 0, 0, 0, RSP_HIT, 3'(lookups % 8), 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      lookups++;
+    end
+    $display("busy pipeline: %0d LOOKUPs of sub-bank %0d up to cycle %0d", lookups, BUSY_BANK, cycle);
+    wait_quiet(0, "busy pipeline");
+    report_rows("busy pipeline");
+    end_passes_watch(pass_due(4) + PASSES_SLACK, "busy pipeline");
+    far_end_policy(LINK_MRSP, 12, 1, 3);
+  endtask
+
+  // Write stream into one bank of a group: every way of sub-bank 1 holds a clean line, and WRITEs of 16 hot lines of
+  // sub-bank 3 come at the rate of mdin, one line per two cycles, with P = 4,480 and N_DIRTY = M_CLEAN = 6. The slots
+  // of bank group 1 go to the writes and to the urgent sweep of sub-bank 1, so the sweep of sub-bank 3 gets none
+  // until it turns urgent itself. Its passes must still end before their bases + R, whatever commands they leave in
+  // the sweep queue. With idle lines, 120 clean lines in way 0 of every fourth set of sub-bank 3 from set 2, restored
+  // in phase 2, must be refreshed by the pass of phase 2 in the second interval within R.
+  localparam int FULL_BANK = 1;
+  localparam int STREAM_BANK = 3;
+  localparam int HOT_LINES = 16;
+  localparam int IDLE_LINES = 120;
+  localparam int IDLE_FIRST_SET = 410;
+
+  function automatic logic [39:0] group_line(input int bank, input int local_set, input int way);
+    return make_line(29'h1600 + 29'(way), set_of_local(2'(bank), 9'(local_set)));
+  endfunction
+
+  // Fill every way of a bank, way by way and alternating the two tag macro pairs, so that no LOOKUP waits for the
+  // tag write of the FILL before it. The data of each FILL goes out eight FILLs ahead.
+  task automatic fill_bank(input int bank);
+    /*verilator no_inline_task*/
+    localparam int LEAD = 8;
+    request_t    r;
+    int          txid;
+    int unsigned id_base;
+    logic [511:0] data;
+    logic [39:0] line;
+    int          local_set;
+    id_base = next_data_id;
+    next_data_id += 4096;
+    for (int i = 0; i < 4096; i++) begin
+      for (int k = (i == 0) ? 0 : i + LEAD; k <= i + LEAD && k < 4096; k++) begin
+        data = line_data(id_base + k);
+        u_mdin.push(data[255:0], 0, 0);
+        u_mdin.push(data[511:256], 0, 0);
+      end
+      local_set = (i % 512) / 2 + 256 * (i % 2);
+      line = group_line(bank, local_set, i / 512);
+      r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'(i / 512), 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, line, 3'(i / 512), 2'd2, 1'b0, id_base + i, RSP_FILL_ACK, 3'(i / 512), 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP | F_DATA_SENT, txid);
+    end
+    wait_quiet(0, "full bank");
+  endtask
+
+  localparam int DROP_CHANGE = 10;
+
+  task automatic group_stream_case(input bit idle, input int hot_first_set, input string name);
+    /*verilator no_inline_task*/
+    logic [39:0] lines[$];
+    int          ways[$];
+    $display("case: %s (cycle %0d)", name, cycle);
+    watchdog_limit = cycle + 75000;
+    reset_with(PHASE_LEN_MIN, 6, 6);
+    fill_bank(FULL_BANK);
+    $display("%s: %0d lines in sub-bank %0d by cycle %0d, %0d after the release", name, 4096, FULL_BANK, cycle,
+             cycle - release_cycle);
+
+    // Idle lines from the start of phase 2, the one in set 410 first, then the hot lines
+    if (idle) begin
+      wait_phase(2, 0);
+      for (int i = 0; i < IDLE_LINES; i++) begin
+        lines.push_back(group_line(STREAM_BANK, (IDLE_FIRST_SET + 4 * i) % 512, 0));
+        ways.push_back(0);
+        fill_clean_line(lines[i], 0);
+      end
+    end
+    write_lines.delete();
+    read_lines.delete();
+    for (int i = 0; i < HOT_LINES; i++) begin
+      write_lines.push_back(group_line(STREAM_BANK, hot_first_set + 4 * i, 0));
+      fill_clean_line(write_lines[i], 0);
+    end
+    wait_quiet(0, "stream bank lines");
+    watch_rows(lines, ways, name);
+    $display("%s: %0d idle and %0d hot lines in sub-bank %0d by cycle %0d, %0d after the release", name,
+             lines.size(), HOT_LINES, STREAM_BANK, cycle, cycle - release_cycle);
+
+    // Write the hot lines until the idle lines are refreshed and the last pass of the case is due
+    watch_passes(name);
+    stream_writes = 0;
+    stream_halt = 0;
+    fork
+      demand_stream(cycle + 100000);
+      begin
+        if (idle) begin
+          while (!rows_refreshed() && !rows_overdue())
+            @(posedge core_clk);
+          while (cycle < pass_due(6) + PASSES_SLACK && !rows_overdue())
+            @(posedge core_clk);
+        end else begin
+          while (phase_start.size() <= DROP_CHANGE || cycle < phase_start[DROP_CHANGE] + PASSES_SLACK)
+            @(posedge core_clk);
+        end
+        stream_halt = 1;
+      end
+    join
+    stream_halt = 0;
+    wait_quiet(0, name);
+    $display("%s: %0d writes of sub-bank %0d up to cycle %0d", name, stream_writes, STREAM_BANK, cycle);
+    report_rows(name);
+    end_passes_watch(cycle, name);
+    u_sb.check_quiet(name);
+  endtask
+
   // Full cache under a write stream: how far the passes throttle demand
   task automatic test_fullcache();
     /*verilator no_inline_task*/
@@ -2619,7 +3096,9 @@ module llc_tb;
     $display("full cache: %0d writes, THROTTLED %0d cycles", stream_writes, throttled);
     check_request_counters("full cache");
     u_sb.check_quiet("full cache");
-    check_no_dropped_pass(6);
+    check_no_dropped_pass(8);
+    group_stream_case(1, 1, "write stream beside a full bank, idle lines");
+    group_stream_case(0, 449, "write stream beside a full bank, no idle lines");
   endtask
 
   // Resets alone in mid-traffic, and the ring during a core reset
@@ -3546,6 +4025,11 @@ module llc_tb;
         // Enough credits for a writeback ticket in every bank at once
         far_end_policy(LINK_MEMREQ, 8, 1, 4);
         far_end_policy(LINK_MDOUT, 16, 1, 3);
+      end
+      "stream": begin
+        // The mesh of the case with both links busy holds many credits and returns each one at once
+        far_end_policy(LINK_MRSP, 64, 0, 0);
+        far_end_policy(LINK_MDOUT, 64, 0, 0);
       end
       "random1", "random2", "random3":
         random_links();
