@@ -42,7 +42,10 @@ Testbench
 
 The core clock takes its period from ``+period_ns``. The ring clock runs at
 10 ns with an offset of 3.7 ns, so its edges never meet the core edges. Both
-resets are asserted and released between clock edges.
+resets are asserted and released between clock edges. At power-on the bench
+asserts both resets together and keeps ``rst_n`` low across nine rising edges
+of ``ring_clk``, more than the eight ring cycles that the Interface (Reset)
+asks, then releases ``ring_rst_n`` and, at the next core cycle, ``rst_n``.
 
 Every task of ``llc_tb`` except ``start_slice`` carries the metacomment
 ``/*verilator no_inline_task*/``, so Verilator compiles it as a C++ function
@@ -63,6 +66,9 @@ stores the 576-bit coded line exactly as written, and records the cycle at which
 a read, write or refresh last restored it. A read of a row that was not restored
 for 48,000 cycles, or that was never written since the last core reset, is an
 error. So is a refresh of such a row, unless a demand write to it is expected.
+The model names the first eight such rows after each core reset, since one
+already fails the run. It also counts the refreshes of each row since its last
+read or write.
 Reads return in order, four cycles after their command, with random data on
 ``da_rdata`` in the other cycles.
 
@@ -106,7 +112,11 @@ vectors. It holds each line's way, state, dirty bit and data version, resolves
 the requests of a sub-bank in their order, and accepts a miss only for a line
 that a pass could have dropped by then. It also checks each writeback against
 the line's recent versions, and every 1,024 cycles it checks that no line that
-is certainly valid has gone 48,000 cycles without a restore.
+is certainly valid has gone 48,000 cycles without a restore. A line counts as
+possibly dropped only once the earliest pass that could drop it has come and
+its row has had at least as many refreshes as the m of its restore, because a
+pass counts a clean line down only when it refreshes it. A line whose pass
+never came therefore stays in the check however old it is.
 
 A restore stamps a line with the current phase and a count of n or 7, so the
 earliest pass that can write back the data of a ``WRITE`` or ``FILL`` is the
@@ -169,7 +179,7 @@ Runs
      - cycles
      - what the run covers
    * - ``+test=workload +seed=1``
-     - 5,900
+     - 6,000
      - latency probes, 1,024 lines preloaded, then 3,000 mixed requests at one
        per cycle with four bursts to one sub-bank
    * - ``+test=directed +seed=2``
@@ -179,18 +189,19 @@ Runs
        SETSTATE, ERROR, SEC-DED, one and two wrong check bits in every word,
        tag parity, ring register rules, ring frames that change no register
    * - ``+test=random1 +seed=5``
-     - 6,600
+     - 6,700
      - random requests of every opcode over ten sets, random link timing
    * - ``+test=random2 +seed=6``
      - 6,400
      - as above with another sequence and other link timing
    * - ``+test=stream +seed=7``
-     - 13,400
+     - 25,700
      - 2,048 clean lines filled into an empty cache, a write stream and a read
        stream over them, 32 lines sent ahead of their writes and a 33rd that
-       must wait in the input FIFO
+       must wait in the input FIFO, then ``READ``\ s and ``WRITE``\ s in turn
+       that keep both data links busy
    * - ``+test=refresh +seed=8``
-     - 95,300
+     - 95,400
      - a pass that refreshes 2,032 lines with no demand, drops and writebacks
        in every way, one writeback per visit, lines restored before their
        visit, commands of every sub-bank waiting across the visits of their
@@ -199,7 +210,7 @@ Runs
        of a sub-bank and a write behind it, writes that must wait for a
        writeback past older reads in sub-banks 3 and 1
    * - ``+test=decay +seed=9``
-     - 135,900
+     - 130,100
      - LOOKUPs without data access across two intervals, writes queued across
        their visit, sweep against write, credits held in a pass, P changes,
        a write queued behind its line's writeback in sub-banks 3 and 0, a
@@ -210,22 +221,24 @@ Runs
        that turns urgent under LOOKUPs of the lines ahead of it, neither
        earlier nor later than the deadline rule allows
    * - ``+test=deadline +seed=10``
-     - 111,300
+     - 167,500
      - two phases holding half the valid lines each, demand that takes every
        slot of one bank group, writebacks among the read data, passes of
        sub-banks 3 and 0 held back with every line set to I, which must turn
-       urgent by age alone
+       urgent by age and sets alone, a pipeline kept busy by ``LOOKUP``\ s
+       from a reset
    * - ``+test=fullcache +seed=11``
-     - 147,000
+     - 257,900
      - 16,384 lines at P = 4,480 under a write stream, how far demand is
-       throttled, no dropped pass
+       throttled, no dropped pass, a write stream into one bank of a group
+       beside a full bank, with and without idle lines
    * - ``+test=reset +seed=12``
-     - 78,200
+     - 78,300
      - core resets and a ring reset in mid-traffic, first accesses, old lines,
        credits at the first permitted cycle, the ring during a core reset,
        ring resets that meet a configuration transfer
    * - ``+test=credits +seed=13``
-     - 44,800
+     - 44,900
      - ``mrsp`` and ``mdout`` credits held under load, slow links, the smallest
        credit counts, a pass with two ``mdout`` credits, 100 ``mrsp`` credits,
        requests that need no demand credit past a full demand queue, a full
@@ -235,7 +248,7 @@ Runs
      - 9,500
      - random requests over forty sets
 
-All runs together simulate about 675,000 cycles.
+All runs together simulate about 849,000 cycles.
 
 The directed run ends with ring frames that must change no register. The
 bench writes 1 to ``INJECT`` of each sub-bank in turn and then 0 again, and
@@ -297,22 +310,58 @@ to the ``LOOKUP`` probes of sub-bank 3 at the same time. Between the
 queued writeback case and the urgent pass, one line of phase 2 in sub-bank 1
 takes 4,600 ``LOOKUP`` hits. A hit leaves its line in its phase, so the count of
 the deadline rule must not move; had each hit counted as a new line, W of the
-next pass of phase 2 would stand at 4,600 against a base 31,616 cycles old and
+next pass of phase 2 would stand at 4,600 against a base 29,888 cycles old and
 the sweep would be urgent at once. ``LOOKUP``\ s of the line in every cycle
 across the start of that pass must all be answered in six cycles.
 
-The deadline run ends with two passes that turn urgent by age alone. At the
-start of the next pass of phase 0 or 1 in sub-bank 3, requests of opcode 7 hold
-the pass back while every line of the sub-bank is set to ``I``, each
-``SETSTATE`` followed by a request of the other tag macro pair so that no tag
-write stalls the pipeline. With no line left, the sweep must turn urgent when
-its base is R - G cycles old and not before, and its urgent visits send no
-command; a count that missed the lines set to ``I`` ahead of the pass would
-make it urgent 4 W cycles early. The bench watches the oldest open request
-rather than the answers, since the urgent visits then take every cycle. The
-same case follows in sub-bank 0 with P set to 4,480 from the pass on, so three
-passes with their own bases are queued behind the held one before it turns
-urgent.
+The deadline run stops its demand at cycle 50,300 and reads the pass counters
+late in the next phase, once the passes that demand held back have caught up
+and before the next phase change queues another pass.
+
+Two passes that turn urgent by age and sets alone follow. At the start of the
+next pass of phase 0 or 1 in sub-bank 3, requests of opcode 7 hold the pass
+back while every line of the sub-bank is set to ``I``, each ``SETSTATE``
+followed by a request of the other tag macro pair so that no tag write stalls
+the pipeline. No visit enters while the requests take every cycle, so all 512
+sets stay ahead of the pass. With V lines that may still be valid, the sweep
+must turn urgent no earlier than base + R - G - 4 x (V + 16) - 3 x 512, the 16
+being the sweep credits that can be held, and no later than 400 cycles after
+base + R - G - 3 x 512. Its urgent visits send no command. A count that missed
+the lines set to ``I`` ahead of the pass would make it urgent 4 W cycles early,
+and a test without the visits 1,536 cycles late. The bench watches the oldest
+open request rather than the answers, since the urgent visits then take every
+cycle. The same case follows in sub-bank 0 with P set to 4,480 from the pass
+on, so three passes with their own bases are queued behind the held one before
+it turns urgent. Each of their bases is a whole phase younger, more than the
+1,536 cycles of visits that their terms add, so the held pass's term comes
+first. On the RTL of ``b83436f`` the windows are cycles 82,237 to 82,717 and
+112,125 to 112,605, and requests wait from cycles 82,325 and 112,213.
+
+The deadline run ends with a pipeline kept busy. After a core reset with the
+reset values (P = 6,000, ``N_DIRTY`` 2, ``M_CLEAN`` 1) and 64 ``mrsp`` credits
+that the mesh returns at once, six clean lines of sub-bank 2 in sets 0, 3,
+100, 255, 400 and 511 and eight in set 200 are restored in phase 0, within the
+first 300 cycles. From then on a ``LOOKUP`` of one of the set 200 lines goes
+out in every cycle that the ``mreq`` credits allow, so the sweep of sub-bank 2
+visits sets only when it is urgent. The reset places the bases of the first passes of
+phases 1, 2 and 3 at 3, 2 and 1 times 4,480 cycles before it, so they fall due
+at 34,560, 39,040 and 43,520 cycles after it, and the pass of phase 0 of the
+second interval, with 3 x 512 visits of those passes ahead of it, at 48,000.
+That pass must refresh each of the 14 lines within 48,000 cycles of its restore.
+The case stops the ``LOOKUP``\ s once all 14 are refreshed and reads ``PASSES``
+a last time 300 cycles after the last due cycle. On the RTL of ``b83436f`` the
+latest of the refreshes comes 47,712 cycles after its restore. On that of
+``15f608e`` the first pass of phase 1 is still open at its due cycle, and the
+line in set 0 has no refresh 48,000 cycles after its restore.
+
+The cases of the deadline rule read ``PASSES`` of every sub-bank over the ring
+every 1,000 cycles. Every pass ends before its base + R, every phase change
+queues a pass and at most seven passes are outstanding (Specification, Refresh
+budget), so the count must be no lower than the number of passes due by then,
+no higher than the phase changes, and no more than seven below them. A counter
+read is up to 16 ring cycles old, so each read is held to the passes due and
+the phase changes of 300 cycles before its answer. A watch of the case's lines
+fails the first one that goes 48,000 cycles from its restore without another.
 
 The credits run ends with two cases. ``SETSTATE``\ s and ``LOOKUP``\ s of one
 line whose tag sets every bit go to sub-bank 0 back to back; each tag write holds
@@ -328,12 +377,38 @@ before so that the FIFO fills with its write pointer, the number of beats since
 the reset, at 3. ``WRITE``\ s of sub-bank 2 then take the lines, and each array
 write must carry its line as sent.
 
-The full-cache run ends with a check that no phase change lost its pass. Once
-the write stream has stopped, the bench sets P to 7,904, which lets the passes
-catch up, and reads ``PASSES`` of every sub-bank 600 cycles before each of the
-next six phase changes. When the sweep has caught up, ``PASSES`` equals the
-number of phase changes so far, and a dropped phase change would leave it
-short for good.
+The full-cache run continues with a check that no phase change lost its pass.
+Once the write stream has stopped, the bench sets P to 7,472, which lets the
+passes catch up, and reads ``PASSES`` of every sub-bank 600 cycles before each
+of the next eight phase changes until it has caught up. When the sweep has
+caught up, ``PASSES`` equals the number of phase changes so far, and a dropped
+phase change would leave it short for good. On the RTL of ``b83436f`` it
+catches up at the sixth.
+
+The full-cache run ends with two cases of a write stream into one bank of a
+group. Each starts from a core reset with ``N_DIRTY`` and ``M_CLEAN`` at 6 and
+P = 4,480 from the first phase change. A ``LOOKUP`` and a ``FILL`` for each of
+its 4,096 ways fill sub-bank 1 by cycle 10,400 after the reset, and
+``WRITE``\ s of 16 hot lines of sub-bank 3, the other bank of group 1, then
+come at the rate of ``mdin``, one line per two cycles. The slots of the group go
+to the writes and to the urgent sweep of sub-bank 1, so the sweep of sub-bank 3
+gets a slot only when it is urgent itself, while its visits leave the refreshes
+of the hot lines waiting in the sweep queue. In the first case 120 idle clean
+lines in way 0 of every fourth set of sub-bank 3 from set 2 are restored at the
+start of phase 2, the one in set 410 first, and the hot lines sit in sets 1 to
+61. The pass of phase 2 in the second interval must refresh every idle line
+within 48,000 cycles of its restore, and the stream goes on until 300 cycles
+after that pass is due. In the second case there are no idle lines, and the hot
+lines sit in sets 449 to 509, so that the stream has begun when the pass of
+phase 2 reaches them. That pass cannot end while its refreshes wait, and the
+stream goes on until 300 cycles after the tenth phase change. On the RTL of
+``b83436f`` the latest idle line is refreshed 47,784 cycles after its restore,
+and the pass of phase 2 of sub-bank 3 ends before it is due, with never more
+than seven passes outstanding. On that of ``15f608e`` the pass of phase 3 in
+the first case and that of phase 2 in the second are still open when due, the
+line in set 410 has no refresh 48,000 cycles after its restore, and in the
+second case eight passes are outstanding after the ninth phase change, so the
+tenth queues none.
 
 The credits run's ``mdout minimum`` case runs the pass of 16 dirty lines of count
 0 with two ``mdout`` credits. No ``memreq`` flit is sent, no line reaches
@@ -362,10 +437,12 @@ written back must hold the data from before the write.
 The decay run ends with the line counts of the deadline rule. The pass of phase
 3 in the second interval drops 2,385 clean lines of sub-bank 3, and 1,908 new
 lines of phase 3 are filled after it. When the next pass of phase 3 starts, its
-base is 31,616 cycles old, so the rule gives 31,616 + 4 x 1,908 + 128 = 39,376,
-well below R, and the sweep is not urgent. LOOKUPs sent to sub-bank 3 in every
-cycle across the start of that pass must all be answered in six cycles. Had the
-drops not been counted, W would be 4,293 and the sweep urgent at once.
+base is 4 x 7,472 = 29,888 cycles old, with 1,908 lines, at most 16 held sweep
+credits and 512 sets ahead of it, so the rule gives at most
+29,888 + 4 x (1,908 + 16) + 3 x 512 + 128 = 39,248, well below R, and the sweep
+is not urgent. LOOKUPs sent to sub-bank 3 in every cycle across the start of
+that pass must all be answered in six cycles. Had the drops not been counted,
+W would be 4,293 and the sweep urgent at once.
 
 Two cases follow. In the pending upper-way case, ways 0 to 4 of one set of
 sub-bank 0 are filled late in phase 7 with M_CLEAN at 0, so way 0 holds a clean
@@ -377,18 +454,23 @@ visits the set. Only way 4 has a command waiting, so the pass must drop way 0
 In the urgent-pass case, 762 clean lines of phase 0 are filled into sub-bank 0
 in phase 12, in way 0 of most sets and way 1 of half of them, and from 20
 cycles before phase 16 the bench sends a LOOKUP of these lines to sub-bank 0 in
-every cycle. Every hit is ahead of the pass of phase 0, so each one counts in W.
-The deadline rule makes the sweep urgent by base + R - G - 4 W, and within 400
-cycles after that some LOOKUP must be answered later than six cycles.
+every cycle. Every hit is ahead of the pass of phase 0, so each one counts in W,
+and no visit enters while the LOOKUPs take every cycle, so all 512 sets stay
+ahead of the pass. The deadline rule makes the sweep urgent by
+base + R - G - 4 W - 3 x 512, and within 400 cycles after that some LOOKUP must
+be answered later than six cycles.
 
 The case also bounds the urgent time from below. The number V of lines of
-sub-bank 0 that the shadow model may still hold valid bounds W and every sum of
-the rule, and at P = 7,904 no term of a later pass can come first, so no LOOKUP
-may be delayed before base + R - G - 4 V. W stays below 1,024, so a line count
-that is 1,024 too high would make the sweep urgent 4,096 cycles early, and a
-base that is too old would make it urgent at once. On the RTL of ``a13e0ec`` V
-was 1,282, which puts the earliest permitted cycle at 132,278, and the first
-late answer came at cycle 134,368, 10 cycles after the predicted one.
+sub-bank 0 that the shadow model may still hold valid, with the 16 sweep
+credits, bounds the commands of every sum of the rule. At P = 7,472 the base of
+each later pass is 7,472 cycles younger, more than the 1,536 cycles of visits
+that its term adds, so no term of a later pass can come first, and no LOOKUP
+may be delayed before base + R - G - 4 x (V + 16) - 3 x 512. W stays below
+1,024, so a line count that is 1,024 too high would make the sweep urgent 4,096
+cycles early, and a base that is too old would make it urgent at once. On the
+RTL of ``b83436f`` V is 1,278, which puts the window at cycles 126,453 to
+128,981, and the first late answer comes at cycle 128,567, 14 cycles before the
+cycle that W = 762 alone gives.
 
 The reset run ends with two ring resets that meet a configuration transfer in
 flight. The first falls inside a core reset of 600 cycles, after ``PHASE_LEN``,
@@ -421,13 +503,12 @@ Figures
      - 1.0 or more
    * - ``data_in_lines_per_cycle``
      - stream
-     - ``mdin`` beats of the write stream over two, divided by the cycles from
-       its first to its last beat
+     - ``mdin`` beats over two in the case with both links busy, divided by
+       the cycles from its 400th to its 7,599th response
      - 0.5 or more
    * - ``data_out_lines_per_cycle``
      - stream
-     - ``mdout`` beats of the read stream over two, divided by the cycles from
-       its first to its last beat
+     - ``mdout`` beats over two in the same window
      - 0.5 or more
    * - ``refreshes_per_cycle``
      - refresh
@@ -443,8 +524,31 @@ Figures
      - 7 or less
 
 The stream run starts from an empty cache and fills two ways of sets 0 to 1,023
-before the streams, and the run prints this. The full-cache run prints the
+before the streams, and the run prints this. It prints the rate of its write
+stream and of its read stream, one link at a time, but the two link figures
+come from its last case, in which both links are busy at once. That case
+restores 128 clean lines in way 0 of sets 1,024 to 1,151, 32 in each sub-bank,
+and then sends a ``WRITE`` and a ``READ`` of them in turn, one request per
+cycle, 8,000 in all, with the data of each ``WRITE`` 16 ``WRITE``\ s ahead on
+``mdin``. The mesh holds 64 ``mrsp`` and 64 ``mdout`` credits in this run and
+returns each one at once. The run fails when either link carries less than 0.5
+lines per cycle over the middle 7,200 responses. The full-cache run prints the
 demand rate and ``THROTTLED`` for every 4,096 cycles of its write stream.
+
+Misses
+------
+
+These runs fail on the present RTL, and stay in the bench as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - result
+   * - ``+test=stream +seed=7``
+     - both data links busy, 0.5 lines per cycle on each
+     - 0.333 lines per cycle on ``mdin`` and 0.333 on ``mdout``
 
 Coverage
 --------
@@ -457,7 +561,9 @@ and branches must each reach 90%. You can measure them with::
    signoff run signoff/llc_top.toml --only design,bench,coverage
 
 The run writes what no run reached to ``coverage/uncovered.txt`` in its output
-folder. That command on the present bench gives:
+folder. The tool measures coverage only when every run passes, so while the
+stream run fails (see Misses) the command reports that run instead. With a data
+path that carries both links at once, the present bench gives:
 
 .. list-table::
    :header-rows: 1
@@ -467,13 +573,17 @@ folder. That command on the present bench gives:
      - figure
      - target
    * - lines
-     - 1,485 of 1,485
-     - 100%
+     - 1,542 of 1,546
+     - 99.7%
      - 90% or more
    * - branches
-     - 592 of 592
-     - 100%
+     - 620 of 622
+     - 99.7%
      - 90% or more
+
+No run reaches two ``if``\ s. One clamps W to zero in ``subbank_deadline``, and
+the other, in ``tag_subbank``, reports as dirty the writeback that a visit one
+stage ahead of a request of the same set has just queued.
 
 One ``if`` is excluded, with its reason, in the sign-off configuration of
 ``llc_top``. It clamps the count of valid lines of a phase in
@@ -540,9 +650,13 @@ Design review
    * - 17
      - four-state simulation
      - ``scripts/check_fourstate.sh``
+   * - 24
+     - top of P's range at 7,472, the rule counting every unit of work
+     - directed, "ring registers"; decay, "phase length" and "urgent pass";
+       deadline, "urgent by age" and "busy pipeline"
    * - 26
      - no dropped phase change at P = 4,480 under saturating demand
-     - fullcache, "no dropped pass"
+     - fullcache, "no dropped pass" and "write stream beside a full bank"
    * - 27
      - a line reported clean while its writeback waits
      - decay, "queued writeback"
