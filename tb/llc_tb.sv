@@ -413,8 +413,12 @@ module llc_tb;
     scan_en = 1'b0;
     scan_in = '0;
     set_core_state(1);
-    repeat (10) @(posedge core_clk);
+
+    // Hold the core in reset until the ring reset has been low for more than eight ring cycles
+    repeat (POWER_ON_RING_CYCLES + 1) @(posedge ring_clk);
+    #2.5;
     ring_rst_n = 1'b1;
+    @(posedge core_clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
     set_core_state(2);
@@ -911,9 +915,8 @@ module llc_tb;
       4: begin
         wait_quiet(0, "write stream");
         in_window = 0;
-        figure_in = real'(in_beats) / 2.0 / real'(in_last_cycle - in_first_cycle + 1);
         $display("write stream: %0d lines in %0d cycles, %0.3f lines per cycle", in_beats / 2,
-                 in_last_cycle - in_first_cycle + 1, figure_in);
+                 in_last_cycle - in_first_cycle + 1, real'(in_beats) / 2.0 / real'(in_last_cycle - in_first_cycle + 1));
       end
       5: begin
         out_window = 1;
@@ -922,9 +925,9 @@ module llc_tb;
       6: begin
         wait_quiet(0, "read stream");
         out_window = 0;
-        figure_out = real'(out_beats) / 2.0 / real'(out_last_cycle - out_first_cycle + 1);
         $display("read stream: %0d lines in %0d cycles, %0.3f lines per cycle", out_beats / 2,
-                 out_last_cycle - out_first_cycle + 1, figure_out);
+                 out_last_cycle - out_first_cycle + 1,
+                 real'(out_beats) / 2.0 / real'(out_last_cycle - out_first_cycle + 1));
       end
       7: begin
         refresh_window = 1;
@@ -1071,6 +1074,7 @@ module llc_tb;
     $display("stream: the cache starts empty; 2,048 clean lines (two ways of sets 0 to 1,023) are filled before the streams");
     run_vectors("stream");
     lines_ahead();
+    both_links_case();
   endtask
 
   // Passes with no demand
@@ -1490,6 +1494,97 @@ module llc_tb;
     wait_quiet(0, "lines ahead");
   endtask
 
+  // Both data links busy: 128 clean lines in way 0 of sets 1,024 to 1,151, 32 in each sub-bank, then READs and WRITEs
+  // of them in turn, one request per cycle, 8,000 in all. The data of each WRITE goes out 16 WRITEs ahead, so mdin
+  // carries a beat whenever the slice returns a credit. Each link must carry 0.5 lines per cycle over the middle
+  // 7,200 responses.
+  localparam int BOTH_LINES = 128;
+  localparam int BOTH_REQUESTS = 8000;
+  localparam int BOTH_EDGE = 400;
+  localparam real LINK_RATE = 0.5;
+
+  bit     both_window;
+  int     both_first_response;
+  longint both_from;
+  longint both_to;
+  int     both_in_beats;
+  int     both_out_beats;
+  initial both_window = 0;
+
+  always @(posedge core_clk) begin
+    int answered;
+    if (rst_n && both_window) begin
+      answered = u_sb.responses - both_first_response;
+      if (answered >= BOTH_EDGE && answered < BOTH_REQUESTS - BOTH_EDGE) begin
+        if (both_from < 0)
+          both_from = cycle;
+        both_to = cycle;
+        both_in_beats += int'(mdin_valid);
+        both_out_beats += int'(mdout_valid);
+      end
+    end
+  end
+
+  task automatic both_links_case();
+    /*verilator no_inline_task*/
+    localparam int LEAD = 16;
+    logic [39:0] lines[$];
+    request_t    r;
+    int          txid;
+    int unsigned id_base;
+    logic [511:0] data;
+    longint      start;
+    $display("case: both data links busy (cycle %0d)", cycle);
+
+    // Restore the lines, which the shadow model then follows
+    shadow_fill = 1;
+    for (int i = 0; i < BOTH_LINES; i++) begin
+      lines.push_back(make_line(29'hA80, 11'(1024 + i)));
+      fill_clean_line(lines[i], 0);
+    end
+    wait_quiet(0, "both links lines");
+
+    // WRITE and READ in turn, each WRITE's data sent ahead
+    id_base = next_data_id;
+    next_data_id += BOTH_REQUESTS / 2;
+    for (int k = 0; k < LEAD; k++) begin
+      data = line_data(id_base + k);
+      u_mdin.push(data[255:0], 0, 0);
+      u_mdin.push(data[511:256], 0, 0);
+    end
+    both_first_response = u_sb.responses;
+    both_from = -1;
+    both_in_beats = 0;
+    both_out_beats = 0;
+    both_window = 1;
+    start = cycle;
+    for (int i = 0; i < BOTH_REQUESTS / 2; i++) begin
+      if (i + LEAD < BOTH_REQUESTS / 2) begin
+        data = line_data(id_base + i + LEAD);
+        u_mdin.push(data[255:0], 0, 0);
+        u_mdin.push(data[511:256], 0, 0);
+      end
+      r = make_expect(OP_WRITE, lines[i % BOTH_LINES], 0, 0, 0, id_base + i, 0, 0, 0, 0, '0);
+      r.shadow = 1;
+      issue(r, F_NO_GAP | F_DATA_SENT, txid);
+      shadow_request(OP_READ, lines[(i + BOTH_LINES / 2) % BOTH_LINES], 0, F_NO_GAP, txid);
+    end
+    wait_quiet(0, "both links");
+    both_window = 0;
+    u_sb.check_quiet("both links");
+    shadow_fill = 0;
+
+    // Lines per cycle on each link over the middle responses
+    figure_in = real'(both_in_beats) / 2.0 / real'(both_to - both_from + 1);
+    figure_out = real'(both_out_beats) / 2.0 / real'(both_to - both_from + 1);
+    $display("both links: %0d requests from cycle %0d to %0d; over responses %0d to %0d, cycles %0d to %0d, %0.3f lines per cycle in and %0.3f out",
+             BOTH_REQUESTS, start, cycle, BOTH_EDGE, BOTH_REQUESTS - BOTH_EDGE - 1, both_from, both_to, figure_in,
+             figure_out);
+    if (figure_in < LINK_RATE || figure_out < LINK_RATE)
+      fail($sformatf("cycle %0d: both links busy: %0.3f lines per cycle on mdin and %0.3f on mdout, below %0.1f",
+                     cycle, figure_in, figure_out, LINK_RATE));
+  endtask
+
   // Cancel the reservations that shadow LOOKUPs made by missing
   task automatic cancel_reservations();
     /*verilator no_inline_task*/
@@ -1529,7 +1624,9 @@ module llc_tb;
     end
   endtask
 
-  // Every line that cannot have been dropped yet must have been restored within the retention time
+  // Every line that cannot have been dropped yet must have been restored within the retention time. A pass drops a
+  // clean line only at count 0, and only its refreshes count the line down from the m of its restore, so a line
+  // whose row has had fewer refreshes than that since its restore is still valid whatever the time.
   bit scan_enabled;
   int scan_failures;
   initial begin
@@ -1541,10 +1638,11 @@ module llc_tb;
     int row;
     if (rst_n && scan_enabled && cycle % 1024 == 0) begin
       foreach (u_sb.shadow[key]) begin
-        if (u_sb.shadow[key].valid == 1 && cycle >= u_sb.shadow[key].drop_cycle)
+        row = row_of(bank_of_set(11'(key)), local_of_set(11'(key)), u_sb.shadow[key].way);
+        if (u_sb.shadow[key].valid == 1 && cycle >= u_sb.shadow[key].drop_cycle &&
+            u_array.refreshes[row] >= u_sb.shadow[key].drop_refreshes)
           u_sb.shadow[key].valid = 2;
         if (u_sb.shadow[key].valid == 1) begin
-          row = row_of(bank_of_set(11'(key)), local_of_set(11'(key)), u_sb.shadow[key].way);
           if (u_array.pending_writes[row] == 0 && cycle - u_array.restored[row] >= RETENTION && scan_failures < 8) begin
             scan_failures++;
             fail($sformatf("cycle %0d: line %h (bank %0d set %0d way %0d) not restored for %0d cycles",
@@ -1712,10 +1810,10 @@ module llc_tb;
     // Illegal and changed phase length
     $display("case: phase length (cycle %0d)", cycle);
     u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'd4479, error);
-    u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'd7905, error);
+    u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX + 1), error);
     u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'd0, error);
     u_ring.write(HOP_TOP, REG_PHASE_LEN, 16'hFFFF, error);
-    u_ring.expect_read(HOP_TOP, REG_PHASE_LEN, 16'd7904, "PHASE_LEN");
+    u_ring.expect_read(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX), "PHASE_LEN");
     wait_phase(4, 4500);
     ring_write(HOP_TOP, REG_PHASE_LEN, 16'd4480);
 
@@ -1725,7 +1823,7 @@ module llc_tb;
     fork
       begin
         repeat (100) @(posedge core_clk);
-        ring_write(HOP_TOP, REG_PHASE_LEN, 16'd7904);
+        ring_write(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX));
       end
     join_none
     b5 = phase_start[5];
@@ -1781,8 +1879,9 @@ module llc_tb;
     install_hit_line();
     hold_upper_line();
 
-    // The pass of phase 3 in sub-bank 3 holds 1,908 lines against a base 31,616 cycles old, so it is not urgent.
-    // Had the 2,385 drops of the interval before not been counted, it would be, and its visits would delay requests.
+    // The pass of phase 3 in sub-bank 3 starts with 1,908 lines and 512 sets ahead of it against a base 29,888
+    // cycles old, which the rule counts as 39,248 cycles at most, so it is not urgent. Had the 2,385 drops of the
+    // interval before not been counted, it would be, and its visits would delay requests.
     $display("case: phase 3 line count (cycle %0d)", cycle);
     probe_phase_lines();
     check_lower_drop();
@@ -2202,7 +2301,7 @@ module llc_tb;
   // Line counts under repeated hits: a LOOKUP hit leaves its line valid and in its phase, so it must leave the count
   // of the deadline rule alone. One line of phase 2 in sub-bank 1 takes 4,600 hits, which would put W of the next
   // pass of phase 2 at 4,600 if a hit counted as a new line, and make the sweep urgent at once against a base
-  // 31,616 cycles old. LOOKUPs of the line in every cycle across the start of that pass must then be answered in
+  // 29,888 cycles old. LOOKUPs of the line in every cycle across the start of that pass must then be answered in
   // six cycles.
   localparam int REPEATED_HITS = 4600;
   localparam int HIT_PROBES = 300;
@@ -2244,9 +2343,10 @@ module llc_tb;
 
   // Deadline rule under LOOKUPs: clean lines of phase 0 in way 0 of most sets of sub-bank 0 and in way 1 of half of
   // them. LOOKUPs of them in every cycle from the start of the next pass of phase 0 keep its visits out of the
-  // pipeline. A LOOKUP hit leaves its line in phase 0, so W keeps every line that the pass has not visited, and the
-  // sweep must turn urgent once the base is R - G - 4 x W cycles old, and not before. Its visits then delay the
-  // LOOKUPs. W stays below 1,024, so that a count 1,024 too high would turn the sweep urgent 4,096 cycles early.
+  // pipeline, so all 512 sets stay ahead of it. A LOOKUP hit leaves its line in phase 0, so W keeps every line that
+  // the pass has not visited, and the sweep must turn urgent once the base is R - G - 4 x W - 3 x 512 cycles old, and
+  // not before. Its visits then delay the LOOKUPs. W stays below 1,024, so that a count 1,024 too high would turn the
+  // sweep urgent 4,096 cycles early.
   localparam int URGENT_BATCH = 16;
   localparam int URGENT_SLOTS = 768;
   logic [39:0] urgent_lines[$];
@@ -2322,18 +2422,19 @@ module llc_tb;
 
     // Allow 400 cycles for the registers of the rule and the arbitration. The lines of the case are a lower bound
     // of W, so the sweep can only turn urgent earlier.
-    latest = phase_start[12] + longint'(RETENTION) - 128 - 4 * longint'(urgent_lines.size()) + 400;
+    latest = urgent_cycle(phase_start[12], urgent_lines.size(), PASS_SETS) + 400;
     while (cycle < start - 20)
       @(posedge core_clk);
 
-    // Count every line of sub-bank 0 that may still be valid. That count bounds W and every sum of the rule from
-    // above, and with P at 7,904 no term beyond the running pass can come first, so the sweep cannot turn urgent
-    // before the base is R - G - 4 x (count) cycles old.
+    // Count every line of sub-bank 0 that may still be valid. That count and the 16 sweep credits bound the
+    // commands of every sum of the rule from above. The base of each later pass is a whole phase of 7,472 cycles
+    // younger, more than the 1,536 cycles of visits that its term adds, so no term beyond the running pass can come
+    // first, and the sweep cannot turn urgent before the base is R - G - 4 x (16 + count) - 3 x 512 cycles old.
     bank_lines = 0;
     foreach (u_sb.shadow[key])
       if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'd0)
         bank_lines++;
-    earliest = phase_start[12] + longint'(RETENTION) - 128 - 4 * longint'(bank_lines);
+    earliest = urgent_cycle(phase_start[12], SWEEP_CREDITS + bank_lines, PASS_SETS);
     $display("case: urgent pass under LOOKUPs (cycle %0d), %0d lines in sub-bank 0, urgent from cycle %0d to %0d",
              cycle, bank_lines, earliest, latest);
     delayed = -1;
@@ -2379,6 +2480,8 @@ module llc_tb;
   endtask
 
   // Deadline rule: two phases each holding half of the valid lines, demand on every slot it can take
+  localparam longint DEADLINE_DEMAND_END = 50300;
+
   task automatic test_deadline();
     /*verilator no_inline_task*/
     int     k;
@@ -2392,7 +2495,7 @@ module llc_tb;
     u_sb.shadow_m = 1;
     run_vectors("deadline");
     scan_enabled = 1;
-    $display("deadline: 2,864 lines in phase 0 and 3,120 in phase 1 (256 of them the demand lines), 128 of them dirty with count 0, P = 7,904; demand goes to sub-banks 0 and 2");
+    $display("deadline: 2,864 lines in phase 0 and 3,120 in phase 1 (256 of them the demand lines), 128 of them dirty with count 0, P = 7,472; demand goes to sub-banks 0 and 2");
     stream_writes = 0;
     stream_reads = 0;
     // Demand goes to the banks of group 0 alone, so that it can take every slot of that group
@@ -2407,8 +2510,8 @@ module llc_tb;
             read_lines.push_back(make_line(29'hB00 + 29'(way), 11'(set_index)));
         end
     fork
-      demand_stream(54000);
-      report_demand(54000, 4096, "demand");
+      demand_stream(DEADLINE_DEMAND_END);
+      report_demand(DEADLINE_DEMAND_END, 4096, "demand");
     join
     wait_quiet(0, "deadline");
     $display("deadline: %0d writes and %0d reads sent, %0d lines read and %0d written back on mdout",
@@ -2416,8 +2519,9 @@ module llc_tb;
              u_sb.writebacks[2] + u_sb.writebacks[3]);
     if (u_sb.writebacks[0] + u_sb.writebacks[1] + u_sb.writebacks[2] + u_sb.writebacks[3] == 0)
       fail("no writeback shared mdout with the read stream");
-    // Let passes that demand held back finish before the pass counters are read
-    repeat (4000) @(posedge core_clk);
+    // Read the pass counters late in the next phase, once the passes that demand held back have caught up and
+    // before another pass is queued
+    wait_phase(phase_start.size(), PHASE_LEN_MAX - 1500);
     ring_read(HOP_DATA, REG_THROTTLED, throttled);
     $display("deadline: THROTTLED %0d cycles, %0d refreshes", throttled,
              u_array.commands[0][3] + u_array.commands[1][3] + u_array.commands[2][3] + u_array.commands[3][3]);
@@ -2431,13 +2535,15 @@ module llc_tb;
       k++;
     aged_pass_case(3, k, 0);
     aged_pass_case(0, phase_start.size() + 1, 1);
+    busy_pipeline_case();
   endtask
 
   // Deadline rule by age alone: at the start of a pass, every line of the sub-bank is set to I while requests hold
-  // the pass back, so W falls to zero while the visits wait. With no line left the sweep must turn urgent when its
-  // base is R - G cycles old, and not before, and its urgent visits send no command. A count that missed the lines
-  // set to I ahead of the pass would turn it urgent 4 W cycles early. With phases of 4,480 cycles from the pass on,
-  // three more passes are queued behind it before then, each with its own base.
+  // the pass back, so W falls to zero while the visits wait. With no line left and all 512 sets still to visit, the
+  // sweep must turn urgent when its base is R - G - 3 x 512 cycles old, and not before, and its urgent visits send no
+  // command. A count that missed the lines set to I ahead of the pass would turn it urgent 4 W cycles early, and a
+  // test without the visits 1,536 cycles late. With phases of 4,480 cycles from the pass on, three more passes are
+  // queued behind it before then, each with its own base a whole phase younger.
   localparam int HOLD_SETTLE = 16;
 
   function automatic logic [39:0] hold_line(input int bank, input int half);
@@ -2510,8 +2616,8 @@ module llc_tb;
     foreach (u_sb.shadow[key])
       if (u_sb.shadow[key].valid != 0 && bank_of_set(11'(key)) == 2'(bank))
         bank_lines++;
-    earliest = base + longint'(RETENTION) - 128 - 4 * longint'(bank_lines);
-    latest = base + longint'(RETENTION) - 128 + 400;
+    earliest = urgent_cycle(base, SWEEP_CREDITS + bank_lines, PASS_SETS);
+    latest = urgent_cycle(base, 0, PASS_SETS) + 400;
     $display("%0d lines of sub-bank %0d set to I by cycle %0d, %0d may still be valid; urgent from cycle %0d to %0d",
              cleared, bank, cycle, bank_lines, earliest, latest);
     delayed = -1;
@@ -2561,10 +2667,10 @@ module llc_tb;
     $display("case: no dropped pass (cycle %0d)", cycle);
     k = phase_start.size();
     wait_phase(k, 100);
-    ring_write(HOP_TOP, REG_PHASE_LEN, 16'd7904);
+    ring_write(HOP_TOP, REG_PHASE_LEN, 16'(PHASE_LEN_MAX));
     caught_up = 0;
     for (int j = 1; j <= tries && !caught_up; j++) begin
-      wait_phase(k + j, 7904 - 600);
+      wait_phase(k + j, PHASE_LEN_MAX - 600);
       caught_up = 1;
       for (int b = 0; b < 4; b++) begin
         ring_read(b + 1, REG_PASSES, passes[b]);
@@ -2577,6 +2683,388 @@ module llc_tb;
     if (!caught_up)
       fail($sformatf("cycle %0d: PASSES short of the %0d phase changes; a pass was dropped or the sweep never caught up",
                      cycle, phase_start.size() - 1));
+  endtask
+
+  // Pass deadlines: every pass ends before its base + R. The base of the pass queued at phase change j is the start
+  // of phase change j - 4, and a reset places the starts of phases 1 to 3 at 3, 2 and 1 shortest phases before it.
+  function automatic longint pass_due(input int j);
+    if (j >= 4)
+      return phase_start[j - 4] + RETENTION;
+    return phase_start[0] - longint'(4 - j) * PHASE_LEN_MIN + RETENTION;
+  endfunction
+
+  // A counter read over the ring is up to 16 ring cycles old, and a pass is counted a few cycles after its last
+  // command, so each check looks at the passes due and the phase changes made this many cycles before the answer
+  localparam int PASSES_SLACK = 300;
+  localparam int PASSES_PERIOD = 1000;
+
+  bit passes_watching;
+  bit passes_watcher_running;
+  logic [3:0] passes_reported [4];
+  int passes_changes_shown;
+  initial begin
+    passes_watching = 0;
+    passes_watcher_running = 0;
+  end
+
+  // PASSES of every sub-bank against the phase changes: no fewer than the passes due, no more than the phase
+  // changes, and at most seven outstanding
+  task automatic check_passes(input string where);
+    /*verilator no_inline_task*/
+    int          ids [4];
+    logic [46:0] frame;
+    int          passes [4];
+    int          changes;
+    int          changes_then;
+    int          due;
+    longint      seen;
+    for (int b = 0; b < 4; b++)
+      ids[b] = u_ring.post(2'd1, 3'(b + 1), REG_PASSES, 16'hFFFF, 16'h0, 0, '0);
+    for (int b = 0; b < 4; b++) begin
+      u_ring.wait_result(ids[b], frame);
+      passes[b] = frame[0] ? -1 : int'(frame[17:2]);
+    end
+    seen = cycle - PASSES_SLACK;
+    changes = phase_start.size() - 1;
+    changes_then = 0;
+    due = 0;
+    for (int j = 1; j <= changes; j++) begin
+      if (phase_start[j] <= seen)
+        changes_then = j;
+      if (pass_due(j) <= seen)
+        due = j;
+    end
+    if (changes != passes_changes_shown) begin
+      $display("%s: cycle %0d (%0d after the release), %0d phase changes, %0d passes due, PASSES %0d %0d %0d %0d",
+               where, cycle, cycle - release_cycle, changes, due, passes[0], passes[1], passes[2], passes[3]);
+      passes_changes_shown = changes;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (passes[b] < 0 && !passes_reported[b][0]) begin
+        fail($sformatf("cycle %0d: %s: read of PASSES of sub-bank %0d refused", cycle, where, b));
+        passes_reported[b][0] = 1;
+      end
+      if (passes[b] >= 0 && passes[b] < due && !passes_reported[b][1]) begin
+        fail($sformatf("cycle %0d: %s: PASSES of sub-bank %0d is %0d, but pass %0d was due by cycle %0d", cycle, where,
+                       b, passes[b], due, pass_due(due)));
+        passes_reported[b][1] = 1;
+      end
+      if (passes[b] > changes && !passes_reported[b][2]) begin
+        fail($sformatf("cycle %0d: %s: PASSES of sub-bank %0d is %0d, more than the %0d phase changes", cycle, where,
+                       b, passes[b], changes));
+        passes_reported[b][2] = 1;
+      end
+      if (passes[b] >= 0 && changes_then - passes[b] > PASSES_OUTSTANDING_MAX && !passes_reported[b][3]) begin
+        fail($sformatf("cycle %0d: %s: PASSES of sub-bank %0d is %0d after %0d phase changes, %0d passes outstanding",
+                       cycle, where, b, passes[b], changes_then, changes_then - passes[b]));
+        passes_reported[b][3] = 1;
+      end
+    end
+  endtask
+
+  // Check PASSES every 1,000 cycles until told to stop
+  task automatic watch_passes(input string where);
+    /*verilator no_inline_task*/
+    passes_watching = 1;
+    passes_watcher_running = 1;
+    passes_changes_shown = -1;
+    for (int b = 0; b < 4; b++)
+      passes_reported[b] = '0;
+    fork
+      begin
+        while (passes_watching) begin
+          repeat (PASSES_PERIOD) @(posedge core_clk);
+          if (passes_watching)
+            check_passes(where);
+        end
+        passes_watcher_running = 0;
+      end
+    join_none
+  endtask
+
+  // Check once more at a given cycle, then stop the watch
+  task automatic end_passes_watch(input longint last_check, input string where);
+    /*verilator no_inline_task*/
+    while (cycle < last_check)
+      @(posedge core_clk);
+    passes_watching = 0;
+    while (passes_watcher_running)
+      @(posedge core_clk);
+    check_passes(where);
+  endtask
+
+  // Rows that a pass must refresh within R of their restore
+  int     refresh_rows[$];
+  longint refresh_from[$];
+
+  // The first row past R without a refresh fails the case at once, and the report counts the others
+  bit     refresh_reported;
+  string  refresh_case;
+
+  always @(posedge core_clk) begin
+    foreach (refresh_rows[i])
+      if (!refresh_reported && u_array.restored[refresh_rows[i]] == refresh_from[i] &&
+          cycle - refresh_from[i] >= RETENTION) begin
+        refresh_reported = 1;
+        fail($sformatf("cycle %0d: %s: line in set %0d way %0d of sub-bank %0d restored at cycle %0d and not refreshed within %0d cycles",
+                       cycle, refresh_case, refresh_rows[i] / 8 % 512, refresh_rows[i] % 8, refresh_rows[i] / 4096,
+                       refresh_from[i], RETENTION));
+      end
+  end
+
+  // Wait until every listed row has been restored again, or until one is past R
+  function automatic bit rows_refreshed();
+    foreach (refresh_rows[i])
+      if (u_array.restored[refresh_rows[i]] == refresh_from[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit rows_overdue();
+    foreach (refresh_rows[i])
+      if (u_array.restored[refresh_rows[i]] == refresh_from[i] && cycle - refresh_from[i] >= RETENTION)
+        return 1;
+    return 0;
+  endfunction
+
+  // Report the latest first refresh of the listed rows and stop watching them
+  task automatic report_rows(input string where);
+    /*verilator no_inline_task*/
+    longint latest;
+    int     late;
+    latest = 0;
+    late = 0;
+    foreach (refresh_rows[i]) begin
+      if (u_array.restored[refresh_rows[i]] == refresh_from[i])
+        late++;
+      else if (u_array.restored[refresh_rows[i]] - refresh_from[i] > latest)
+        latest = u_array.restored[refresh_rows[i]] - refresh_from[i];
+    end
+    $display("%s: %0d lines watched, %0d not refreshed, the latest refresh %0d cycles after its restore (cycle %0d)",
+             where, refresh_rows.size(), late, latest, cycle);
+    refresh_rows.delete();
+    refresh_from.delete();
+  endtask
+
+  // Note the rows of lines just restored
+  task automatic watch_rows(input logic [39:0] lines[$], input int ways[$], input string where);
+    /*verilator no_inline_task*/
+    int row;
+    refresh_rows.delete();
+    refresh_from.delete();
+    refresh_reported = 0;
+    refresh_case = where;
+    foreach (lines[i]) begin
+      row = row_of(bank_of_set(lines[i][10:0]), local_of_set(lines[i][10:0]), 3'(ways[i]));
+      refresh_rows.push_back(row);
+      refresh_from.push_back(u_array.restored[row]);
+    end
+  endtask
+
+  // LOOKUP and FILL of a clean line into an expected way
+  task automatic fill_clean_line(input logic [39:0] line, input int way);
+    /*verilator no_inline_task*/
+    request_t r;
+    int       txid;
+    r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'(way), 2'd0, 1'b0, '0);
+    r.mask_tag = 1;
+    issue(r, F_NO_GAP, txid);
+    r = make_expect(OP_FILL, line, 3'(way), 2'd2, 1'b0, next_data_id, RSP_FILL_ACK, 3'(way), 2'd2, 1'b0, '0);
+    next_data_id++;
+    issue(r, F_NO_GAP, txid);
+  endtask
+
+  // Core reset with the given configuration. The first phase after a reset lasts 6,000 cycles whatever PHASE_LEN
+  // holds, and the bench's timeline knows the phase length only with the reset value at the release. So the reset
+  // value is written just after a phase change and the reset follows before the next one, and another P is written
+  // once the ring answers again, long before the first phase change.
+  task automatic reset_with(input int phase_len, input int n, input int m);
+    /*verilator no_inline_task*/
+    wait_phase(phase_start.size(), 100);
+    ring_write(HOP_TOP, REG_PHASE_LEN, 16'd6000);
+    ring_write(HOP_TOP, REG_N_DIRTY, 16'(n));
+    ring_write(HOP_TOP, REG_M_CLEAN, 16'(m));
+    pulse_core_reset(20, 0);
+    wait_ready();
+    fork
+      settle_ring_after_reset();
+    join_none
+    u_sb.shadow_n = n;
+    u_sb.shadow_m = m;
+    u_sb.shadow_p_min = phase_len < 6000 ? phase_len : 6000;
+    if (phase_len != 6000)
+      fork
+        begin
+          while (u_ring.core_state != 0)
+            @(posedge core_clk);
+          ring_write(HOP_TOP, REG_PHASE_LEN, 16'(phase_len));
+        end
+      join_none
+  endtask
+
+  // Pipeline of one sub-bank kept busy: 14 clean lines of phase 0 in sub-bank 2, six in sets 0, 3, 100, 255, 400 and
+  // 511 and eight in set 200, restored in the first 300 cycles after a reset with the reset values (P = 6,000). From
+  // then on a LOOKUP of a set 200 line takes every pipeline cycle that the mreq credits allow, so the sweep visits
+  // sets only when it is urgent. The pass of phase 0 in the second interval must still refresh the 14 lines before
+  // its base + R, which is R after the reset, with 3 x 512 visits of the passes of phases 1 to 3 ahead of it.
+  localparam int BUSY_BANK = 2;
+  localparam int BUSY_SET = 200;
+
+  function automatic logic [39:0] busy_line(input int local_set, input int way);
+    return make_line(29'h1F80 + 29'(way), set_of_local(2'(BUSY_BANK), 9'(local_set)));
+  endfunction
+
+  task automatic busy_pipeline_case();
+    /*verilator no_inline_task*/
+    request_t    r;
+    int          txid;
+    int          lookups;
+    logic [39:0] lines[$];
+    int          ways[$];
+    int          sets[6] = '{0, 3, 100, 255, 400, 511};
+    $display("case: pipeline of sub-bank %0d kept busy by LOOKUPs (cycle %0d)", BUSY_BANK, cycle);
+    watchdog_limit = cycle + 62000;
+
+    // Reset with the reset values and 64 mrsp credits returned at once
+    far_end_policy(LINK_MRSP, 64, 0, 0);
+    reset_with(6000, 2, 1);
+
+    // Restore the lines in phase 0
+    for (int i = 0; i < 6; i++) begin
+      lines.push_back(busy_line(sets[i], 0));
+      ways.push_back(0);
+    end
+    for (int w = 0; w < 8; w++) begin
+      lines.push_back(busy_line(BUSY_SET, w));
+      ways.push_back(w);
+    end
+    foreach (lines[i])
+      fill_clean_line(lines[i], ways[i]);
+    wait_quiet(0, "busy pipeline lines");
+    watch_rows(lines, ways, "busy pipeline");
+    $display("busy pipeline: %0d lines restored by cycle %0d, %0d cycles after the release", lines.size(), cycle,
+             cycle - release_cycle);
+
+    // Look the set 200 lines up until every line has been refreshed or one is overdue
+    watch_passes("busy pipeline");
+    lookups = 0;
+    while (!rows_refreshed() && !rows_overdue()) begin
+      r = make_expect(OP_LOOKUP, busy_line(BUSY_SET, lookups % 8), 0, 0, 0, 0, RSP_HIT, 3'(lookups % 8), 2'd2,
+                      1'b0, '0);
+      issue(r, F_NO_GAP, txid);
+      lookups++;
+    end
+    $display("busy pipeline: %0d LOOKUPs of sub-bank %0d up to cycle %0d", lookups, BUSY_BANK, cycle);
+    wait_quiet(0, "busy pipeline");
+    report_rows("busy pipeline");
+    end_passes_watch(pass_due(4) + PASSES_SLACK, "busy pipeline");
+    far_end_policy(LINK_MRSP, 12, 1, 3);
+  endtask
+
+  // Write stream into one bank of a group: every way of sub-bank 1 holds a clean line, and WRITEs of 16 hot lines of
+  // sub-bank 3 come at the rate of mdin, one line per two cycles, with P = 4,480 and N_DIRTY = M_CLEAN = 6. The slots
+  // of bank group 1 go to the writes and to the urgent sweep of sub-bank 1, so the sweep of sub-bank 3 gets none
+  // until it turns urgent itself. Its passes must still end before their bases + R, whatever commands they leave in
+  // the sweep queue. With idle lines, 120 clean lines in way 0 of every fourth set of sub-bank 3 from set 2, restored
+  // in phase 2, must be refreshed by the pass of phase 2 in the second interval within R.
+  localparam int FULL_BANK = 1;
+  localparam int STREAM_BANK = 3;
+  localparam int HOT_LINES = 16;
+  localparam int IDLE_LINES = 120;
+  localparam int IDLE_FIRST_SET = 410;
+
+  function automatic logic [39:0] group_line(input int bank, input int local_set, input int way);
+    return make_line(29'h1600 + 29'(way), set_of_local(2'(bank), 9'(local_set)));
+  endfunction
+
+  // Fill every way of a bank, way by way and alternating the two tag macro pairs, so that no LOOKUP waits for the
+  // tag write of the FILL before it. The data of each FILL goes out eight FILLs ahead.
+  task automatic fill_bank(input int bank);
+    /*verilator no_inline_task*/
+    localparam int LEAD = 8;
+    request_t    r;
+    int          txid;
+    int unsigned id_base;
+    logic [511:0] data;
+    logic [39:0] line;
+    int          local_set;
+    id_base = next_data_id;
+    next_data_id += 4096;
+    for (int i = 0; i < 4096; i++) begin
+      for (int k = (i == 0) ? 0 : i + LEAD; k <= i + LEAD && k < 4096; k++) begin
+        data = line_data(id_base + k);
+        u_mdin.push(data[255:0], 0, 0);
+        u_mdin.push(data[511:256], 0, 0);
+      end
+      local_set = (i % 512) / 2 + 256 * (i % 2);
+      line = group_line(bank, local_set, i / 512);
+      r = make_expect(OP_LOOKUP, line, 0, 0, 0, 0, RSP_MISS, 3'(i / 512), 2'd0, 1'b0, '0);
+      r.mask_tag = 1;
+      issue(r, F_NO_GAP, txid);
+      r = make_expect(OP_FILL, line, 3'(i / 512), 2'd2, 1'b0, id_base + i, RSP_FILL_ACK, 3'(i / 512), 2'd2, 1'b0, '0);
+      issue(r, F_NO_GAP | F_DATA_SENT, txid);
+    end
+    wait_quiet(0, "full bank");
+  endtask
+
+  localparam int DROP_CHANGE = 10;
+
+  task automatic group_stream_case(input bit idle, input int hot_first_set, input string name);
+    /*verilator no_inline_task*/
+    logic [39:0] lines[$];
+    int          ways[$];
+    $display("case: %s (cycle %0d)", name, cycle);
+    watchdog_limit = cycle + 75000;
+    reset_with(PHASE_LEN_MIN, 6, 6);
+    fill_bank(FULL_BANK);
+    $display("%s: %0d lines in sub-bank %0d by cycle %0d, %0d after the release", name, 4096, FULL_BANK, cycle,
+             cycle - release_cycle);
+
+    // Idle lines from the start of phase 2, the one in set 410 first, then the hot lines
+    if (idle) begin
+      wait_phase(2, 0);
+      for (int i = 0; i < IDLE_LINES; i++) begin
+        lines.push_back(group_line(STREAM_BANK, (IDLE_FIRST_SET + 4 * i) % 512, 0));
+        ways.push_back(0);
+        fill_clean_line(lines[i], 0);
+      end
+    end
+    write_lines.delete();
+    read_lines.delete();
+    for (int i = 0; i < HOT_LINES; i++) begin
+      write_lines.push_back(group_line(STREAM_BANK, hot_first_set + 4 * i, 0));
+      fill_clean_line(write_lines[i], 0);
+    end
+    wait_quiet(0, "stream bank lines");
+    watch_rows(lines, ways, name);
+    $display("%s: %0d idle and %0d hot lines in sub-bank %0d by cycle %0d, %0d after the release", name,
+             lines.size(), HOT_LINES, STREAM_BANK, cycle, cycle - release_cycle);
+
+    // Write the hot lines until the idle lines are refreshed and the last pass of the case is due
+    watch_passes(name);
+    stream_writes = 0;
+    stream_halt = 0;
+    fork
+      demand_stream(cycle + 100000);
+      begin
+        if (idle) begin
+          while (!rows_refreshed() && !rows_overdue())
+            @(posedge core_clk);
+          while (cycle < pass_due(6) + PASSES_SLACK && !rows_overdue())
+            @(posedge core_clk);
+        end else begin
+          while (phase_start.size() <= DROP_CHANGE || cycle < phase_start[DROP_CHANGE] + PASSES_SLACK)
+            @(posedge core_clk);
+        end
+        stream_halt = 1;
+      end
+    join
+    stream_halt = 0;
+    wait_quiet(0, name);
+    $display("%s: %0d writes of sub-bank %0d up to cycle %0d", name, stream_writes, STREAM_BANK, cycle);
+    report_rows(name);
+    end_passes_watch(cycle, name);
+    u_sb.check_quiet(name);
   endtask
 
   // Full cache under a write stream: how far the passes throttle demand
@@ -2608,7 +3096,9 @@ module llc_tb;
     $display("full cache: %0d writes, THROTTLED %0d cycles", stream_writes, throttled);
     check_request_counters("full cache");
     u_sb.check_quiet("full cache");
-    check_no_dropped_pass(6);
+    check_no_dropped_pass(8);
+    group_stream_case(1, 1, "write stream beside a full bank, idle lines");
+    group_stream_case(0, 449, "write stream beside a full bank, no idle lines");
   endtask
 
   // Resets alone in mid-traffic, and the ring during a core reset
@@ -3444,7 +3934,7 @@ module llc_tb;
     ids.push_back(u_ring.post(2'd1, 3'(HOP_TOP), 8'h04, 16'h0, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd1, 3'(HOP_TOP), 8'h0A, 16'h0, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_PHASE_LEN, 16'd4479, 16'h0, 0, '0));
-    ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_PHASE_LEN, 16'd7905, 16'h0, 0, '0));
+    ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_PHASE_LEN, 16'(PHASE_LEN_MAX + 1), 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_N_DIRTY, 16'd7, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_M_CLEAN, 16'd7, 16'h0, 0, '0));
     ids.push_back(u_ring.post(2'd2, 3'(HOP_TOP), REG_M_CLEAN, 16'hFFFF, 16'h0, 0, '0));
@@ -3535,6 +4025,11 @@ module llc_tb;
         // Enough credits for a writeback ticket in every bank at once
         far_end_policy(LINK_MEMREQ, 8, 1, 4);
         far_end_policy(LINK_MDOUT, 16, 1, 3);
+      end
+      "stream": begin
+        // The mesh of the case with both links busy holds many credits and returns each one at once
+        far_end_policy(LINK_MRSP, 64, 0, 0);
+        far_end_policy(LINK_MDOUT, 64, 0, 0);
       end
       "random1", "random2", "random3":
         random_links();
