@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 readers who had no part in it and worked concrete cases through it. A second
 reading of the plan later added six cases (rows 18 to 23). Writing the
 specification added row 24, the first bench runs added rows 25 and 26, and
-the Murphi models added rows 27 to 30. Each row gives the failing case, its
+the Murphi models added rows 27 to 30, the data path's first routing row 31,
+and later faults of the deadline rule and the line buffers rows 32 to 34. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is in the Verification document and in the run
 records.
@@ -106,7 +107,7 @@ records.
        outside its range breaks the deadline or lets passes fall behind.
      - serious
      - A writeback that cannot get a buffer and credits when the pass decides
-       becomes a plain refresh. P is legal from 4,480 to 7,904, other writes
+       becomes a plain refresh. P is legal from 4,480 to 7,472, other writes
        are refused, and a new P applies at a phase boundary.
      - bench pass with ``mdout`` and ``memreq`` credits withheld; ring writes
        of an illegal and a changed P
@@ -259,11 +260,11 @@ records.
        behind holds only without demand.
      - serious
      - A sub-bank keeps eight outstanding passes, each with its own base, and
-       runs the urgency test for k = 0 to 7, the terms for k of 4 or more
+       runs the urgency test for k = 0 to 11, the terms for k of 4 or more
        holding every valid line again. At most seven passes are outstanding
-       at P = 4,480.
+       at a legal P (row 33).
      - bench fullcache run, "no dropped pass": after the write stream at P =
-       4,480 the phases are made 7,904 cycles long, and ``PASSES`` of every
+       4,480 the phases are made 7,472 cycles long, and ``PASSES`` of every
        sub-bank must catch up with the phase changes
    * - 27
      - A pass decides B's writeback and clears its dirty bit while the command
@@ -324,3 +325,44 @@ records.
        grows to 563.22 x 281.61 um.
      - global route of ``data_path`` after the tree (grt-dp-3, dp-exp-1,
        dp-exp-2)
+   * - 32
+     - The urgency test counts only the lines ahead of each pass. A sub-bank
+       whose pipeline demand keeps busy leaves its passes of phases 1 to 3
+       unvisited, and when the pass of phase 0 turns urgent the sweep must
+       still visit 1,536 sets ahead of it: a line went 48,086 cycles without
+       a restore. Refresh commands that wait in the sweep queue, and a pass
+       that has visited every set but waits for them, are left out too: a
+       write stream into the other bank of a group kept a line 48,072 cycles
+       without a restore.
+     - serious
+     - Fixed. The test counts every unit of work ahead of each pass's end:
+       held sweep credits and lines at four cycles, sets still to visit at
+       three (Specification, Deadline rule). P's upper limit follows from it
+       (7,472 cycles).
+     - bench deadline run, "busy pipeline", and fullcache run, "write
+       stream beside a full bank, idle lines"
+   * - 33
+     - The first pass of phases 1 to 3 after a reset takes the reset cycle
+       as its base, so it can stay outstanding until R - G after the reset
+       while demand holds its last commands in the sweep queue. Eight passes
+       then build up, and the next phase change is dropped: ``PASSES`` stays
+       one behind for good.
+     - serious
+     - Fixed. Reset places the starts of phases 1 to 3 one to three
+       shortest phases back, so every pass ends less than 30,080 cycles
+       after it is queued and at most seven are outstanding (Specification,
+       Refresh budget).
+     - bench fullcache run, "write stream beside a full bank, no idle
+       lines", and the ``PASSES`` watch of every run
+   * - 34
+     - With reads and writes together, a returned line writes all eight
+       line-buffer macros and holds back an ``mdin`` beat, and an array write
+       reads all eight and holds back an ``mdout`` beat. Each link then
+       carries one line per three cycles, against one per two.
+     - serious
+     - Fixed. An ``mdin`` line is written, and an ``mdout`` line read, whole
+       in one cycle, so each macro port spends one cycle on the data-array
+       block's line and one on the link's in every two (Specification, Line
+       buffers).
+     - bench stream run, "both data links busy", which gives the figures
+       ``data_in_lines_per_cycle`` and ``data_out_lines_per_cycle``

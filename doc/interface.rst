@@ -691,7 +691,7 @@ refusal carries copies taken before the reset, which still meet the
      - ``PHASE_LEN``
      - RW
      - 6000
-     - P, legal 4,480 to 7,904; a new P applies at the next phase boundary
+     - P, legal 4,480 to 7,472; a new P applies at the next phase boundary
    * - top
      - 0x02
      - ``N_DIRTY``

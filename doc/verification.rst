@@ -669,6 +669,17 @@ Design review
    * - 30
      - a pass with two ``mdout`` credits
      - credits, "mdout minimum"
+   * - 32
+     - work of the passes ahead that the lines leave out
+     - deadline, "busy pipeline"; fullcache, "write stream beside a full
+       bank, idle lines"
+   * - 33
+     - the first passes after a reset, and a dropped phase change
+     - fullcache, "write stream beside a full bank, no idle lines"; the
+       ``PASSES`` watch of every run
+   * - 34
+     - both data links busy at once
+     - stream, "both data links busy"
 
 Second review
 -------------
