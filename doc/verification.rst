@@ -226,7 +226,7 @@ Runs
        slot of one bank group, writebacks among the read data, passes of
        sub-banks 3 and 0 held back with every line set to I, which must turn
        urgent by age and sets alone, a pipeline kept busy by ``LOOKUP``\ s
-       from a reset
+       from a reset, with the window of its first urgent sweep
    * - ``+test=fullcache +seed=11``
      - 257,900
      - 16,384 lines at P = 4,480 under a write stream, how far demand is
@@ -236,7 +236,7 @@ Runs
      - 78,300
      - core resets and a ring reset in mid-traffic, first accesses, old lines,
        credits at the first permitted cycle, the ring during a core reset,
-       ring resets that meet a configuration transfer
+       ring resets that meet a configuration transfer, a pass over empty sets
    * - ``+test=credits +seed=13``
      - 44,900
      - ``mrsp`` and ``mdout`` credits held under load, slow links, the smallest
@@ -353,6 +353,24 @@ a last time 300 cycles after the last due cycle. On the RTL of ``b83436f`` the
 latest of the refreshes comes 47,712 cycles after its restore. On that of
 ``15f608e`` the first pass of phase 1 is still open at its due cycle, and the
 line in set 0 has no refresh 48,000 cycles after its restore.
+
+The same case holds the first urgent sweep of sub-bank 2 to a window. It comes
+from the pass of phase 1, which holds no line, has all 512 sets ahead of it and
+has its base 3 x 4,480 cycles before the reset. Every later pass has a base at
+least 4,480 cycles younger, more than the 1,536 cycles of visits and the few
+commands of the 14 lines that its term adds, so no later term can come first.
+With H at most 16 and the 14 lines as a bound of every line count, the window
+opens at base + R - G - 4 x (16 + 14) - 3 x 512. It closes 15 cycles after
+base + R - G - 3 x 512, the cycle with no command ahead: nine cycles for the
+counts and register stages of the test (Specification, Deadline rule) and six
+more until a ``LOOKUP`` held behind an urgent visit has been open longer than
+its latency. The bench watches the oldest open ``LOOKUP``. Every ``LOOKUP``
+before the window must be answered in six cycles, and one within the window
+must take longer. On the RTL of ``b83436f`` the window runs from 32,780 to
+32,915 cycles after the release, and the first ``LOOKUP`` is delayed at 32,907.
+Five passes are outstanding from the fifth phase change, 30,000 cycles after
+the reset, so a term of a pass eight places on that turned the sweep urgent at
+once would show 2,776 cycles before the window opens.
 
 The cases of the deadline rule read ``PASSES`` of every sub-bank over the ring
 every 1,000 cycles. Every pass ends before its base + R, every phase change
@@ -484,6 +502,19 @@ out of reset, and every sub-bank must answer a ``LOOKUP``, ``FILL`` and
 leaves the ring, the register reads 6,000 again, and ``PHASE`` is read 300
 cycles either side of the next two boundaries, so phases 1 and 2 must both
 have lasted 6,000 cycles.
+
+Between the two ring resets the run checks a pass over empty sets. Every
+sub-bank then holds lines of phase 0 alone, so the pass of phase 1 finds
+nothing to do in any set. With no demand it visits one set a cycle
+(Specification, Deadline rule) and ends about 512 cycles after the phase
+change. The bench reads ``PASSES`` of every sub-bank 698 cycles after the
+change, which allows 544 cycles for the pass and its pipeline and 154 cycles,
+16 ring cycles, for the age of the copy, and each must read 1. Every answer
+comes within six ring cycles of the reads. A sub-bank that gave the credits of
+an empty set back only at the check stage would visit two sets in three cycles
+and end the pass about 770 cycles after the change, after every answer. On the
+RTL of ``b83436f`` the answers show the pass from about 600 cycles after the
+change.
 
 Figures
 -------

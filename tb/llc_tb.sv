@@ -2907,8 +2907,18 @@ module llc_tb;
   // then on a LOOKUP of a set 200 line takes every pipeline cycle that the mreq credits allow, so the sweep visits
   // sets only when it is urgent. The pass of phase 0 in the second interval must still refresh the 14 lines before
   // its base + R, which is R after the reset, with 3 x 512 visits of the passes of phases 1 to 3 ahead of it.
+  //
+  // The first urgency comes from the pass of phase 1, which holds no line, has all 512 sets ahead of it and has its
+  // base 3 x 4,480 cycles before the reset. Each later pass's base is at least 4,480 cycles younger, more than the
+  // 1,536 cycles of visits and the few commands of the 14 lines that its term adds, so no later term comes first.
+  // Its window opens when the base is R - G - 3 x 512 - 4 x (16 + 14) cycles old, the 16 sweep credits and the
+  // case's lines bounding the commands from above, and closes BUSY_URGENT_MARGIN cycles after the cycle without
+  // commands: nine cycles for the test's registers, and six more until a LOOKUP held behind a visit is open longer
+  // than its latency. Until the window, every LOOKUP must take six cycles.
   localparam int BUSY_BANK = 2;
   localparam int BUSY_SET = 200;
+  localparam int BUSY_LINES = 14;
+  localparam int BUSY_URGENT_MARGIN = 9 + LOOKUP_LATENCY;
 
   function automatic logic [39:0] busy_line(input int local_set, input int way);
     return make_line(29'h1F80 + 29'(way), set_of_local(2'(BUSY_BANK), 9'(local_set)));
@@ -2922,6 +2932,12 @@ module llc_tb;
     logic [39:0] lines[$];
     int          ways[$];
     int          sets[6] = '{0, 3, 100, 255, 400, 511};
+    int          open_txids[$];
+    bit          watching;
+    longint      base;
+    longint      earliest;
+    longint      latest;
+    longint      delayed;
     $display("case: pipeline of sub-bank %0d kept busy by LOOKUPs (cycle %0d)", BUSY_BANK, cycle);
     watchdog_limit = cycle + 62000;
 
@@ -2940,10 +2956,33 @@ module llc_tb;
     end
     foreach (lines[i])
       fill_clean_line(lines[i], ways[i]);
+    if (lines.size() != BUSY_LINES)
+      fail($sformatf("busy pipeline: %0d lines, the window counts %0d", lines.size(), BUSY_LINES));
     wait_quiet(0, "busy pipeline lines");
     watch_rows(lines, ways, "busy pipeline");
     $display("busy pipeline: %0d lines restored by cycle %0d, %0d cycles after the release", lines.size(), cycle,
              cycle - release_cycle);
+
+    // Predict the first urgent window
+    base = phase_start[0] - 3 * PHASE_LEN_MIN;
+    earliest = urgent_cycle(base, SWEEP_CREDITS + BUSY_LINES, PASS_SETS);
+    latest = urgent_cycle(base, 0, PASS_SETS) + BUSY_URGENT_MARGIN;
+    $display("busy pipeline: first urgent sweep from cycle %0d to %0d (%0d to %0d after the release)", earliest,
+             latest, earliest - release_cycle, latest - release_cycle);
+
+    // Watch the oldest open LOOKUP for the first delay
+    delayed = -1;
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge core_clk);
+        while (open_txids.size() > 0 && (!u_sb.txid_busy(open_txids[0]) || u_sb.requests[open_txids[0]].answered))
+          void'(open_txids.pop_front());
+        if (delayed < 0 && open_txids.size() > 0 && u_sb.requests[open_txids[0]].sample_cycle >= 0 &&
+            cycle - u_sb.requests[open_txids[0]].sample_cycle > LOOKUP_LATENCY)
+          delayed = cycle;
+      end
+    join_none
 
     // Look the set 200 lines up until every line has been refreshed or one is overdue
     watch_passes("busy pipeline");
@@ -2952,9 +2991,20 @@ module llc_tb;
       r = make_expect(OP_LOOKUP, busy_line(BUSY_SET, lookups % 8), 0, 0, 0, 0, RSP_HIT, 3'(lookups % 8), 2'd2,
                       1'b0, '0);
       issue(r, F_NO_GAP, txid);
+      open_txids.push_back(txid);
       lookups++;
     end
+    watching = 0;
     $display("busy pipeline: %0d LOOKUPs of sub-bank %0d up to cycle %0d", lookups, BUSY_BANK, cycle);
+    if (delayed >= 0 && delayed < earliest)
+      fail($sformatf("cycle %0d: busy pipeline: LOOKUP of sub-bank %0d delayed at cycle %0d, before the first urgent window opens at %0d",
+                     cycle, BUSY_BANK, delayed, earliest));
+    else if (delayed < 0 || delayed > latest)
+      fail($sformatf("cycle %0d: busy pipeline: no LOOKUP of sub-bank %0d delayed by cycle %0d, the end of the first urgent window",
+                     cycle, BUSY_BANK, latest));
+    else
+      $display("busy pipeline: first LOOKUP delayed at cycle %0d, %0d after the release, %0d before the window closes",
+               delayed, delayed - release_cycle, latest - delayed);
     wait_quiet(0, "busy pipeline");
     report_rows("busy pipeline");
     end_passes_watch(pass_due(4) + PASSES_SLACK, "busy pipeline");
@@ -3283,6 +3333,7 @@ module llc_tb;
     wait_quiet(0, "after both resets");
     check_phase_register(1, -300, 0);
     check_phase_register(1, 300, 1);
+    empty_pass_check(1);
 
     // Drop the ring reset 0 to 3 ring cycles after a PHASE_LEN write enters. The write never leaves the ring,
     // and the core side must be back at the reset value well before the next phase boundary.
@@ -3310,6 +3361,36 @@ module llc_tb;
     check_phase_register(3, 300, 3);
     check_request_counters("after the ring resets in transfer");
     u_sb.check_quiet("ring reset in transfer");
+  endtask
+
+  // Pass over empty sets with no demand. Every sub-bank holds lines of phase 0 alone, so the pass of phase 1 finds
+  // nothing to do in any set and visits one set a cycle, ending about 512 cycles after the phase change. PASSES is
+  // read so that each copy, at most 16 ring cycles old, was taken at least EMPTY_PASS_END cycles after the change,
+  // which leaves 32 cycles for the phase to reach the sub-bank and the last visit to leave the pipeline. Each answer
+  // comes within six ring cycles of the post, before a pass at two sets in three cycles could have ended.
+  localparam int EMPTY_PASS_END = PASS_SETS + 32;
+  localparam int EMPTY_PASS_READ = EMPTY_PASS_END + 154;
+
+  task automatic empty_pass_check(input int k);
+    /*verilator no_inline_task*/
+    int          ids [4];
+    int          passes [4];
+    logic [46:0] frame;
+    longint      posted;
+    $display("case: pass of phase %0d over empty sets (cycle %0d)", k % 4, cycle);
+    wait_phase(k, EMPTY_PASS_READ);
+    posted = cycle;
+    for (int b = 0; b < 4; b++)
+      ids[b] = u_ring.post(2'd1, 3'(b + 1), REG_PASSES, 16'h0, 16'h0, 0, '0);
+    for (int b = 0; b < 4; b++) begin
+      u_ring.wait_result(ids[b], frame);
+      passes[b] = frame[0] ? -1 : int'(frame[17:2]);
+      if (passes[b] != k)
+        fail($sformatf("cycle %0d: PASSES of sub-bank %0d read %0d (-1 refused) from cycle %0d, %0d cycles after phase change %0d; expected %0d",
+                       cycle, b, passes[b], posted, posted - phase_start[k], k, k));
+    end
+    $display("empty pass: PASSES %0d %0d %0d %0d read from cycle %0d, %0d cycles after the phase change", passes[0],
+             passes[1], passes[2], passes[3], posted, posted - phase_start[k]);
   endtask
 
   // Counter reads across a core reset. The core side loads no status word while it is in reset, so a read that the
