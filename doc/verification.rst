@@ -72,6 +72,13 @@ read or write.
 Reads return in order, four cycles after their command, with random data on
 ``da_rdata`` in the other cycles.
 
+As the Interface (Core reset) gives it for the data-array block, the model
+ignores ``da_cmd`` from the first edge at which ``rst_n`` is low, which ends
+the cycle in which it fell, and drops the reads in flight. The reset reaches
+every core register by the fourth ``core_clk`` edge after ``rst_n`` falls, so
+a command sampled at one of the first four edges is only ignored, and one
+sampled at a later edge while ``rst_n`` is low fails the run.
+
 Each array write is paired, per bank and in order, with the ``WRITE`` or
 ``FILL`` that caused it, and its data bits must equal the line sent on
 ``mdin``. The tests can flip stored bits, and a data-path ``INJECT`` must show
@@ -87,12 +94,31 @@ credits after a random delay, one a cycle, unless a test holds them back. After
 every core reset they return their initial credits from the 17th cycle after
 ``rst_n`` is sampled high, and on the first reset of every run exactly then.
 The senders check that the slice never returns more than 8 credits and that
-its first credit comes within 200 cycles of the release.
+the first ``mreq`` credit comes within 200 cycles of the release. They hold
+the first ``mdin`` credit, which the data path returns as soon as the core
+leaves reset, to the same bound. While ``rst_n`` is low, a flit or credit that
+the slice drives is dropped. One sampled at the first four edges after the fall
+may have left before the reset reached its register, and one sampled at a
+later edge fails the run.
 
 The ring agent checks that every frame leaves ``ring_out`` eight ring cycles
 after it entered, answered by the node that its hop count names, or passed on
 unchanged. It holds the configuration registers of every node and predicts
-every read and every refusal.
+every read and every refusal. A frame that enters from three ring cycles after
+``rst_n`` falls and leaves before the release must be refused.
+
+The reset run reads a counter in every ring cycle across 24 short core resets
+of 8 to 15 or 60 core cycles, each at another offset from the ring clock, and
+sorts the answers. Before the refusals an answer must carry the figure from
+before the reset. After them, and in a round with no refusal at all, the
+figure is accepted only while the copy is at most 16 ring cycles old, counted
+from the fourth edge after the fall, and 0 counted since the release from then
+on. A reset shorter than one ring cycle may cause no refusal, and a longer one
+must cause one. On the RTL of ``b83436f`` every round has refusals, down to a
+reset of 7.8 ns. Six more rounds read a counter from 100 cycles before the
+release of a core reset of 400 to 585 cycles and hold the old figure to the
+same age. The ring case of the reset run posts its frames three ring cycles
+after ``rst_n`` falls, so every one of them must be refused.
 
 Scoreboard
 ~~~~~~~~~~
@@ -802,11 +828,8 @@ Where the Interface leaves a point open, the bench takes these readings:
 * A ``READ_DATA`` can leave ahead of older responses of its sub-bank, because it
   comes from the data path's queue.
 * A frame leaves the ring eight ring-clock edges after the edge that took it.
-* A node must refuse every frame from 50 core cycles after ``rst_n`` falls
-  until its release, and must answer normally from 400 core cycles after the
-  release. Either answer is accepted in between.
-* Outputs may still be valid for six edges after ``rst_n`` falls, because the
-  reset reaches the registers through two register stages.
+* A node must answer normally from 400 core cycles after the release of a core
+  reset. Between the release and then, either answer is accepted.
 * A write that flips a bit with ``INJECT`` keeps the check byte of the true
   data.
 * A read ignores the write-data field of its frame, and a frame that a node

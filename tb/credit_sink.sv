@@ -52,8 +52,9 @@ module credit_sink
 
     if (!rst_n) begin
       // Lose every credit and every flit in flight
+      // A flit sampled at the first four edges after the fall was sent before the reset reached the slice's registers.
       low_cycles++;
-      if (valid && low_cycles > 6)
+      if (valid && low_cycles > RESET_REACH_EDGES)
         fail($sformatf("cycle %0d: %s valid while rst_n is low", cycle, NAME));
       due.delete();
       first_due.delete();

@@ -67,9 +67,9 @@ module credit_source
 
     if (!rst_n) begin
       // Drop everything in flight while the core is in reset
-      // A credit may still be in flight for a few edges after the assertion
+      // A credit sampled at the first four edges after the fall was sent before the reset reached the slice's registers.
       reset_grace++;
-      if (credit && reset_grace > 6)
+      if (credit && reset_grace > RESET_REACH_EDGES)
         fail($sformatf("cycle %0d: %s credit returned while rst_n is low", cycle, NAME));
       saw_reset = 1;
       queue.delete();

@@ -31,7 +31,7 @@ module data_array_model
   // Slot ownership and read pipeline
   logic         slot_owner;
   int           reads_issued;
-  int           reset_grace;
+  int           reset_edges;
   typedef struct {
     longint       due;
     logic [575:0] data;
@@ -55,7 +55,7 @@ module data_array_model
       refreshes[r] = 0;
     end
     reads_issued = 0;
-    reset_grace = 0;
+    reset_edges = 0;
     inject_armed = 0;
     decay_reports = 0;
     da_rvalid = 0;
@@ -180,13 +180,18 @@ module data_array_model
     array_write_t wentry;
     return_t ret;
 
+    // Ignore commands from the cycle in which rst_n falls and drop the reads in flight
+    // A command sampled at the first four edges after the fall was sent before the reset reached the slice's registers.
+    if (!rst_n) begin
+      reset_edges++;
+      returns.delete();
+    end else begin
+      reset_edges = 0;
+    end
+
     // Check the command of the slot that ends here
-    if (!rst_n)
-      reset_grace = 6;
-    else if (reset_grace > 0)
-      reset_grace--;
-    if (!rst_n && cmd_op != DA_NONE && reset_grace == 0) begin
-      fail($sformatf("cycle %0d: da_cmd op %0d while rst_n is low", cycle, cmd_op));
+    if (!rst_n && cmd_op != DA_NONE && reset_edges > RESET_REACH_EDGES) begin
+      fail($sformatf("cycle %0d: da_cmd op %0d at edge %0d after rst_n fell", cycle, cmd_op, reset_edges));
     end else if (rst_n && cmd_op != DA_NONE) begin
       row = row_of(cmd_bank, cmd_set, cmd_way);
       commands[cmd_bank][cmd_op]++;

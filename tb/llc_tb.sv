@@ -346,8 +346,9 @@ module llc_tb;
     end
   endtask
 
-  // Time at which rst_n last fell
+  // Times at which rst_n last fell and rose
   realtime reset_time;
+  realtime release_time;
 
   // Assert rst_n between two edges and hold it; returns after the release
   task automatic pulse_core_reset(input int low_cycles, input bit exact_far_credits);
@@ -367,17 +368,16 @@ module llc_tb;
       u_mdout.first_edge = FAR_CREDIT_EDGE + $urandom % 8;
       u_memreq.first_edge = FAR_CREDIT_EDGE + $urandom % 8;
     end
-    // The ring side learns of the reset through a synchronizer, some ring cycles later
-    if (low_cycles > 60) begin
-      repeat (50) @(posedge core_clk);
-      set_core_state(1);
-      repeat (low_cycles - 50) @(posedge core_clk);
-    end else begin
-      repeat (low_cycles) @(posedge core_clk);
+    // Expect refusals from three ring cycles after the fall until the release
+    repeat (low_cycles) begin
+      @(posedge core_clk);
+      if ($realtime - reset_time >= REFUSAL_START_RING_CYCLES * RING_PERIOD_NS)
+        set_core_state(1);
     end
     #(period_ns * (0.15 + 0.7 * real'($urandom % 100) / 100.0));
     set_core_state(2);
     rst_n = 1'b1;
+    release_time = $realtime;
     @(posedge core_clk);
     requests_at_reset = u_mreq.sent;
     beats_at_reset = u_mdin.sent;
@@ -3210,7 +3210,10 @@ module llc_tb;
     fork
       pulse_core_reset(400, 0);
       begin
-        repeat (120) @(posedge core_clk);
+        // Post the frames three ring cycles after the fall, from when every node must refuse them
+        @(negedge rst_n);
+        while ($realtime - reset_time < REFUSAL_START_RING_CYCLES * RING_PERIOD_NS)
+          @(posedge core_clk);
         for (int hop = 0; hop < 6; hop++) begin
           ids.push_back(u_ring.post(2'd1, 3'(hop), REG_ID, 16'h0, 16'h0, 0, '0));
           ids.push_back(u_ring.post(2'd2, 3'(hop), REG_INJECT, 16'd1, 16'h0, 0, '0));
@@ -3395,7 +3398,8 @@ module llc_tb;
 
   // Counter reads across a core reset. The core side loads no status word while it is in reset, so a read that the
   // node answers before its refusals start returns the figure from before the reset. After them a read returns the
-  // figure counted since the release, or the old copy while that is at most 16 ring cycles old. Each round reads one
+  // figure counted since the release, or the old copy while that is at most 16 ring cycles old. A reset shorter than
+  // one ring cycle may cause no refusal, and its reads then follow the second rule. Each round reads one
   // counter in every ring cycle and drops rst_n at another offset from the ring clock, so that the reset meets the
   // status handshake in each of its states.
   localparam int STATUS_ROUNDS = 24;
@@ -3415,13 +3419,15 @@ module llc_tb;
     logic [39:0] line;
     int          ids[$];
     logic [46:0] frame;
+    logic [46:0] answers[$];
+    real         ages[$];
     int          refused;
     int          early;
     int          late;
     int          fresh;
     bit          seen_refusal;
+    bit          short_reset;
     string       name;
-    real         age;
     $display("case: counter reads across a core reset (cycle %0d)", cycle);
     watchdog_limit += STATUS_ROUNDS * 2500;
     for (int round = 0; round < STATUS_ROUNDS; round++) begin
@@ -3452,39 +3458,54 @@ module llc_tb;
       repeat ((3 * round) % 10) @(posedge core_clk);
       pulse_core_reset((round % 6 == 5) ? 60 : 8 + round % 8, 0);
 
-      // Sort the answers into those before, during and after the refusals
+      // Collect the answers with their ages, from the edge at which the reset reached the counters
+      answers.delete();
+      ages.delete();
       refused = 0;
+      while (ids.size() > 0) begin
+        u_ring.wait_result(ids.pop_front(), frame);
+        answers.push_back(frame);
+        ages.push_back((u_ring.left_time - real'(RING_LATENCY - hop) * RING_PERIOD_NS - reset_time -
+                        RESET_REACH_EDGES * period_ns) / RING_PERIOD_NS);
+        refused += frame[0];
+      end
+
+      // A reset shorter than one ring cycle may cause no refusal
+      short_reset = release_time - reset_time < RING_PERIOD_NS;
+      if (refused == 0 && !short_reset)
+        fail($sformatf("cycle %0d: round %0d: none of %0d reads refused across a core reset of %0.1f ns", cycle, round,
+                       STATUS_READS, release_time - reset_time));
+
+      // Sort the answers into those before, during and after the refusals
+      // Before the refusals an answer carries the figure from before the reset. After them, and with none, it
+      // carries the figure while that copy is at most 16 ring cycles old, and then 0 counted since the release.
       early = 0;
       late = 0;
       fresh = 0;
       seen_refusal = 0;
-      while (ids.size() > 0) begin
-        u_ring.wait_result(ids.pop_front(), frame);
-        if (frame[0]) begin
-          refused++;
+      foreach (answers[i]) begin
+        if (answers[i][0]) begin
           seen_refusal = 1;
-        end else if (!seen_refusal) begin
+        end else if (!seen_refusal && refused > 0) begin
           early++;
-          if (frame[17:2] != 16'(figure))
+          if (answers[i][17:2] != 16'(figure))
             fail($sformatf("cycle %0d: round %0d: %s read %0d before the refusals, expected %0d from before the reset",
-                           cycle, round, name, frame[17:2], figure));
+                           cycle, round, name, answers[i][17:2], figure));
         end else begin
           late++;
-
-          // Allow the copy from before the reset while it is at most 16 ring cycles old
-          age = (u_ring.left_time - real'(RING_LATENCY - hop) * 10.0 - reset_time) / 10.0;
-          if (frame[17:2] == 16'd0)
+          if (answers[i][17:2] == 16'd0)
             fresh++;
-          else if (frame[17:2] != 16'(figure) || fresh > 0 || age > 16.0)
-            fail($sformatf("cycle %0d: round %0d: %s read %0d after the refusals, %0.1f ring cycles after the reset, expected 0 counted since the reset",
-                           cycle, round, name, frame[17:2], age));
+          else if (answers[i][17:2] != 16'(figure) || fresh > 0 || ages[i] > real'(COUNTER_AGE_RING_CYCLES))
+            fail($sformatf("cycle %0d: round %0d: %s read %0d %0s, %0.1f ring cycles after the reset reached it, expected 0 counted since the release",
+                           cycle, round, name, answers[i][17:2], refused > 0 ? "after the refusals" : "with no refusal",
+                           ages[i]));
         end
       end
-      if (refused == 0 || fresh == 0)
-        fail($sformatf("cycle %0d: round %0d: %0d of %0d reads refused and %0d answered 0 after them", cycle, round,
-                       refused, STATUS_READS, fresh));
-      $display("round %0d: %s reads, %0d before the refusals, %0d refused, %0d after (cycle %0d)", round, name, early,
-               refused, late, cycle);
+      if (fresh == 0)
+        fail($sformatf("cycle %0d: round %0d: %0d of %0d reads refused and none answered 0 after them", cycle, round,
+                       refused, STATUS_READS));
+      $display("round %0d: %s reads across a %0.1f ns reset, %0d before the refusals, %0d refused, %0d after (cycle %0d)",
+               round, name, release_time - reset_time, early, refused, late, cycle);
 
       // Let the ring take frames again
       wait_ready();
@@ -3497,13 +3518,12 @@ module llc_tb;
 
   // Counter reads right after a long core reset. The interface lets a node refuse frames while its core side is in
   // reset, and an answered counter read must return a value that the counter held in the 16 ring cycles before the
-  // answer. Without traffic after the release a counter holds its figure until the reset reaches it, four core cycles
-  // after rst_n is sampled low, and 0 from then on, so an answer may carry the old figure only while that edge is
+  // answer. Without traffic after the release a counter holds its figure until the reset reaches it, by the fourth core
+  // edge after rst_n falls, and 0 from then on, so an answer may carry the old figure only while that edge is
   // at most 16 ring cycles before the answer. The check takes the answer at its earliest edge, the target's hop count
   // of ring cycles after the frame entered, and the end of the figure at its latest, both in the node's favour.
   localparam int LONG_RESET_ROUNDS = 6;
   localparam int LONG_RESET_CYCLES = 400;
-  localparam int COUNTER_AGE_LIMIT = 16;
   localparam int LONG_RESET_ANSWERS = 16;
   localparam int LONG_RESET_READS = 120;
 
@@ -3590,15 +3610,15 @@ module llc_tb;
               end
               answered++;
               answer_time = u_ring.left_time - real'(RING_LATENCY - hop) * 10.0;
-              figure_until = reset_time + 5.0 * period_ns;
+              figure_until = reset_time + RESET_REACH_EDGES * period_ns;
               age = (answer_time - figure_until) / 10.0;
               if (frame[17:2] == 16'(figure) && figure != 0) begin
                 stale++;
                 if (age > oldest)
                   oldest = age;
-                if (age > real'(COUNTER_AGE_LIMIT))
+                if (age > real'(COUNTER_AGE_RING_CYCLES))
                   fail($sformatf("cycle %0d: round %0d: %s read %0d, the figure from before a %0d-cycle core reset, in answer %0d after the refusals; that copy is at least %0.1f ring cycles old, over the limit of %0d",
-                                 cycle, round, name, frame[17:2], low_cycles, answered, age, COUNTER_AGE_LIMIT));
+                                 cycle, round, name, frame[17:2], low_cycles, answered, age, COUNTER_AGE_RING_CYCLES));
               end else if (frame[17:2] != 16'd0) begin
                 fail($sformatf("cycle %0d: round %0d: %s read %0d after a %0d-cycle core reset, expected %0d or 0",
                                cycle, round, name, frame[17:2], low_cycles, figure));

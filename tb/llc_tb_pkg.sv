@@ -40,6 +40,10 @@ package llc_tb_pkg;
   localparam int RING_LATENCY    = 8;
   localparam int RING_FIRST_FRAME = 16;
   localparam int POWER_ON_RING_CYCLES = 8;
+  localparam int RESET_REACH_EDGES = 4;
+  localparam int REFUSAL_START_RING_CYCLES = 3;
+  localparam int COUNTER_AGE_RING_CYCLES = 16;
+  localparam real RING_PERIOD_NS = 10.0;
 
   // Deadline rule and refresh budget of the specification
   localparam int PHASE_LEN_MIN   = 4480;
