@@ -218,10 +218,10 @@ Runs
      - 6,700
      - random requests of every opcode over ten sets, random link timing
    * - ``+test=random2 +seed=6``
-     - 6,400
+     - 6,300
      - as above with another sequence and other link timing
    * - ``+test=stream +seed=7``
-     - 25,700
+     - 21,700
      - 2,048 clean lines filled into an empty cache, a write stream and a read
        stream over them, 32 lines sent ahead of their writes and a 33rd that
        must wait in the input FIFO, then ``READ``\ s and ``WRITE``\ s in turn
@@ -264,7 +264,7 @@ Runs
        credits at the first permitted cycle, the ring during a core reset,
        ring resets that meet a configuration transfer, a pass over empty sets
    * - ``+test=credits +seed=13``
-     - 44,900
+     - 44,800
      - ``mrsp`` and ``mdout`` credits held under load, slow links, the smallest
        credit counts, a pass with two ``mdout`` credits, 100 ``mrsp`` credits,
        requests that need no demand credit past a full demand queue, a full
@@ -274,7 +274,7 @@ Runs
      - 9,500
      - random requests over forty sets
 
-All runs together simulate about 849,000 cycles.
+All runs together simulate about 845,000 cycles.
 
 The directed run ends with ring frames that must change no register. The
 bench writes 1 to ``INJECT`` of each sub-bank in turn and then 0 again, and
@@ -595,17 +595,10 @@ demand rate and ``THROTTLED`` for every 4,096 cycles of its write stream.
 Misses
 ------
 
-These runs fail on the present RTL, and stay in the bench as they are.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - check
-     - result
-   * - ``+test=stream +seed=7``
-     - both data links busy, 0.5 lines per cycle on each
-     - 0.333 lines per cycle on ``mdin`` and 0.333 on ``mdout``
+No run fails on the present RTL. A run that fails stays in the bench as it is
+and is listed here with its check and result. On the line buffers of
+``a0203b1`` the stream run's case with both data links busy carries 0.500
+lines per cycle on ``mdin`` and 0.500 on ``mdout``.
 
 Coverage
 --------
@@ -618,9 +611,8 @@ and branches must each reach 90%. You can measure them with::
    signoff run signoff/llc_top.toml --only design,bench,coverage
 
 The run writes what no run reached to ``coverage/uncovered.txt`` in its output
-folder. The tool measures coverage only when every run passes, so while the
-stream run fails (see Misses) the command reports that run instead. With a data
-path that carries both links at once, the present bench gives:
+folder. The tool measures coverage only when every run passes. The present
+bench gives:
 
 .. list-table::
    :header-rows: 1
@@ -764,8 +756,9 @@ Mutants
 -------
 
 The sign-off tool draws 50 mutants at each level (30 over all modules, 20 in
-control logic) and runs the bench on each. These survive it, each for the
-reason given; none changes an output that the bench can reach.
+control logic) and runs the bench on each. These survive it on the present
+RTL, each for the reason given. No proof backs these reasons. Each rests on a
+reading of the RTL against what the Interface lets the far ends do.
 
 .. list-table::
    :header-rows: 1
@@ -773,32 +766,49 @@ reason given; none changes an output that the bench can reach.
    * - level, number
      - change
      - reason
-   * - ``llc_top`` 22, ``tag_subbank`` 90
-     - the clock gate of a tag macro opens while its enable is low
-     - the macro then returns an unknown row, but the pipeline uses a tag row
-       only in the cycle after a read of that macro pair (the read stage of a
-       ``LOOKUP``, ``READ``, ``WRITE``, ``FILL``, ``SETSTATE`` or visit), and
-       writes are gated by the macro's own enable
+   * - ``llc_top`` 24, ``tag_subbank`` 90
+     - the clock gate of a tag macro is open whenever the reset is inactive
+       (``llc_top`` 24, macro 0 of sub-bank 3, whose gate then opens during
+       reset only with its enable) or at all times (``tag_subbank`` 90,
+       macro 2)
+     - The macro then returns an unknown row in cycles without a read, but the
+       pipeline uses a tag row only in the cycle after a read of that macro
+       pair (the read stage of a ``LOOKUP``, ``READ``, ``WRITE``, ``FILL``,
+       ``SETSTATE`` or visit), and writes are gated by the macro's own enable.
+       The macro has no reset, and nothing reads it during a reset.
    * - ``llc_top`` 28
-     - the write enable of meta macro 2 of sub-bank 0 stuck at 1
-     - the macro's clock gate still opens only with its enable or during reset,
-       so the only extra write is one in the first cycle of a core reset, and
-       the table initialization clears all 128 rows before any read
+     - the write enable pin of meta macro 2 of sub-bank 0 stuck at 1
+     - The macro's clock gate still opens only with its enable or during
+       reset, so the only extra write is one in the first cycle of a core
+       reset, before the table initialization takes the write port. The
+       initialization clears all 128 rows before any read.
    * - ``tag_subbank`` 5
      - the write clock gate of meta macro 0 opens while the reset is inactive
        instead of active
-     - the macro writes only with its write enable, which opens the gate in
-       both forms
+     - The macro writes only with its write enable, which opens the gate in
+       both forms. During a reset the enable is high from the second cycle on,
+       for the table initialization.
+   * - ``tag_subbank`` 25
+     - bit 2 of the visit cost 3 x (512 - pointer) stuck at 1
+     - The cost grows by at most 4 cycles, so a sweep turns urgent at most 4
+       cycles early and never late. The Specification gives the latency of
+       the test only as an upper bound of nine cycles, so no check that it
+       supports can tell this from a faster test. In the busy-pipeline case
+       the first ``LOOKUP`` is delayed 7 cycles after base + R - G - 3 x 512,
+       and 3 cycles after it with the mutant, both inside the window.
+   * - ``data_path`` 15
+     - entry 3 of the ``mdin`` input FIFO takes the port register in every
+       cycle in which the write pointer names it, with or without a beat
+     - The pointer names entry 3 only while it holds no beat. A beat stays
+       there until its line leaves, and the pointer could come back to it
+       only after seven more beats, which the 8 ``mdin`` credits allow only
+       once that line has left and returned its credits. The beat that fills
+       the entry is its last write before the pointer moves on.
    * - ``data_path`` 99
      - entry 15 of the sweep queue of bank 3 takes every push
-     - entry 15 holds a command only with 16 queued, and the sub-bank's 16
+     - Entry 15 holds a command only with 16 queued, and the sub-bank's 16
        sweep credits allow no push then except together with a pop, which
-       writes entry 15 in the design as well
-   * - ``data_path`` 100
-     - word 5 of the line buffers is written while the second beat of a line
-       is awaited
-     - each such write goes to the buffer that the second beat writes next,
-       and the line is reported to the top only after that beat
+       writes entry 15 in the design as well.
 
 Four-state check
 ----------------
