@@ -3368,9 +3368,10 @@ module llc_tb;
 
   // Pass over empty sets with no demand. Every sub-bank holds lines of phase 0 alone, so the pass of phase 1 finds
   // nothing to do in any set and visits one set a cycle, ending about 512 cycles after the phase change. PASSES is
-  // read so that each copy, at most 16 ring cycles old, was taken at least EMPTY_PASS_END cycles after the change,
-  // which leaves 32 cycles for the phase to reach the sub-bank and the last visit to leave the pipeline. Each answer
-  // comes within six ring cycles of the post, before a pass at two sets in three cycles could have ended.
+  // read so that each copy, at most 16 ring cycles (154 core cycles) old, was taken at least EMPTY_PASS_END cycles
+  // after the change, which leaves 32 cycles for the phase to reach the sub-bank and the last visit to leave the
+  // pipeline. Each answer comes within six ring cycles of the post, before a pass at two sets in three cycles could
+  // have ended.
   localparam int EMPTY_PASS_END = PASS_SETS + 32;
   localparam int EMPTY_PASS_READ = EMPTY_PASS_END + 154;
 
