@@ -6,8 +6,8 @@ MACRO_MASTERS = fakeregfile_64x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
 
 # Runs
-# Four threads, as in the run that settled the band below
-export NUM_CORES = 4
+# Eight threads: detailed routing of dp-p14 ran 45 iterations in 2 hours 10 minutes on four
+export NUM_CORES = 8
 
 # Floorplan
 export FLOORPLAN_STACK = fakeregfile_64x64 1
@@ -19,6 +19,11 @@ export FLOORPLAN_STACK = fakeregfile_64x64 1
 export FLOORPLAN_BAND = 56
 export SOUTH_PIN_LIST = $(PROJECT_ROOT)/floorplan/south_pins.csv
 export LINE_CHANNEL = 26
+
+# Placement
+# Thin out the rows under the mdin and mdout pins during global placement
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/strip_blockage.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/strip_release.tcl
 
 # Clock tree
 # Build the tree without the double-spaced rule: the global router, short of tracks in the
