@@ -716,6 +716,39 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      - 17,471
      - `thirteenth pass <thirteenth_pass.rst>`_
+   * - ts-p14 (sign-ts-13)
+     - ``tag_subbank``
+     - RTL of the fourteenth pass (deadline rule), built from synthesis on a new machine, one-round ECO, full sign-off run: SIGNOFF OPEN (sdc, its pending row)
+     - +13.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,731 + 6,742
+     - 26,808
+     - `fourteenth pass <fourteenth_pass.rst>`_
+   * - dp-p14
+     - ``data_path``
+     - RTL of the fourteenth pass (line buffers), from synthesis; detailed routing stopped after 45 iterations without converging
+     - -48.9 (placement, flow)
+     - -58.7 (placement, flow)
+     - -20.5 (placement, flow)
+     - 0
+     - 321 router (iteration 45)
+     - 7,510 + 1,873 (after the tree)
+     - 51,270 (after the tree)
+     - `fourteenth pass <fourteenth_pass.rst>`_
+   * - dpx (probe)
+     - ``data_path``
+     - dp-p14's floorplan, global placement with the rows under the link pins capped at 45%; the legalizer's check failed on tap cells under the blockage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `fourteenth pass <fourteenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -40,16 +40,16 @@ tag_subbank,bench_data_out_lines_per_cycle,0.5
 tag_subbank,bench_lookup_latency_cycles,6
 tag_subbank,bench_lookups_per_cycle,1
 tag_subbank,bench_refreshes_per_cycle,1
-tag_subbank,cell_area_um2,3407.91
-tag_subbank,core_area_um2,18339.3
-tag_subbank,die_area_um2,18942.8
+tag_subbank,cell_area_um2,3730.66
+tag_subbank,core_area_um2,18920.6
+tag_subbank,die_area_um2,19531.6
 tag_subbank,excepted_endpoints,600
 tag_subbank,exceptions,12
-tag_subbank,hold_slack_ns,0.007362
+tag_subbank,hold_slack_ns,0.008813
 tag_subbank,max_delays_ns,1.0416
 tag_subbank,period_ns,1.0416
-tag_subbank,power_mw,32.7546
-tag_subbank,setup_slack_ns,0.010613
-tag_subbank,synth_cells,23648
-tag_subbank,timed_endpoints,16654
-tag_subbank,wire_length_um,198238
+tag_subbank,power_mw,33.561
+tag_subbank,setup_slack_ns,0.013092
+tag_subbank,synth_cells,26053
+tag_subbank,timed_endpoints,17492
+tag_subbank,wire_length_um,210756
