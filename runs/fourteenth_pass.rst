@@ -195,7 +195,20 @@ under the blockage, so the flow now removes it before repair
 (``flow/data_path/strip_blockage.tcl``, ``strip_release.tcl``) and routes on
 eight threads. dp-p14b is that build.
 
-dp-p14b reached detailed routing (on eight threads) at the time of this record; its result is in the run index when it has one.
+dp-p14b routed with no violation after 22 iterations of detailed routing,
+in 44 minutes on eight threads:
+
+.. code-block:: text
+
+   22903 4594 3363 758 477 290 185 162 153 148 124 99 98 98 10 10 4 4 4 4 4 0
+
+Placement read setup -43.6 ps and hold -20.5 ps (flow), as did dp-p14
+within a few ps, so the cap cost no timing there. After routing the flow read
+setup -9.9 ps and hold -2.6 ps (extracted). The ECO's first round put in 16
+buffers for slew, 112 hold buffers and three endpoint buffers (three more
+endpoints kept 7.4 to 8.0 ps of hold without the setup room), and was routing
+its 1,091 nets again when the pass ended. The data path has 51,587 cells
+(SLVT 20.9% without ties). No sign-off check has read it.
 
 The top
 -------

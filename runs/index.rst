@@ -749,6 +749,17 @@ from route-3 on from the second, where hold is after repair.
      -
      -
      - `fourteenth pass <fourteenth_pass.rst>`_
+   * - dp-p14b
+     - ``data_path``
+     - RTL of the fourteenth pass, the rows under the link pins capped at 45% in global placement; routed, ECO unfinished at the end of the pass
+     - -9.9 (flow, extracted, before the ECO)
+     -
+     - -2.6 (flow, before the ECO)
+     - 0
+     - 0 router (22 iterations)
+     - 7,536 + 1,873
+     - 51,587
+     - `fourteenth pass <fourteenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

@@ -32,8 +32,9 @@ ends in **SIGNOFF OPEN** (sign-ts-13), open only on its maximum port budgets
 (`tag_subbank:sdc`): setup +13.1 ps, hold +8.8 ps at FF. The data path's first
 build on the new RTL (dp-p14) did not converge in detailed routing, because
 the new registers crowd the rows under the link pins; its flow now thins
-those rows during global placement, and that build (dp-p14b) was still running
-at the end of the pass. The top has not been built on the new RTL, and no
+those rows during global placement, and that build (dp-p14b) routes with no
+violation after 22 iterations. Its ECO was still running at the end of the
+pass, and no sign-off check has read it. The top has not been built on the new RTL, and no
 level has a sign-off run of its current layout except the sub-bank.
 
 RTL freeze is declared with the ring node's change of the ninth pass (see
@@ -79,7 +80,8 @@ Open items are listed in `signoff/pending`, in the design review table
   the sub-bank (sign-ts-13, open on its port budgets). The data path's first
   build on it did not converge in detailed routing (dp-p14, 321 violations
   after 45 iterations under its link pins); its rebuild with those rows
-  thinned during placement (dp-p14b) was unfinished at the end of the pass.
+  thinned during placement (dp-p14b) routes clean, but its ECO and sign-off
+  run were unfinished at the end of the pass.
   The top has not been built on it: no top-level sign-off, flat timing or
   top scan check has read the current design.
 - On the earlier RTL the top (top-p12) missed setup by 33.4 ps at SS in
