@@ -65,10 +65,22 @@ def in_stage(name, stage, sections, variables):
 
 
 def file_digest(path):
+    """Return the digest of a file's content.
+
+    A list (.csv) counts without its comment lines: the flow reads only its rows
+    (read_pin_list in pin_list.tcl), and the south pin list's comment records the
+    partitions' sizes, which the top checks against its abstracts and which would
+    otherwise send the data path's floorplan, built from the rows, round again.
+    """
     digest = hashlib.sha1()
     with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
+        if path.endswith(".csv"):
+            for line in handle:
+                if not line.startswith(b"#"):
+                    digest.update(line)
+        else:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
     return digest.hexdigest()
 
 
