@@ -4,19 +4,19 @@ data_path,bench_data_out_lines_per_cycle,0.5
 data_path,bench_lookup_latency_cycles,6
 data_path,bench_lookups_per_cycle,1
 data_path,bench_refreshes_per_cycle,1
-data_path,cell_area_um2,7295.38
-data_path,core_area_um2,14342.9
-data_path,die_area_um2,14897.3
+data_path,cell_area_um2,7551.26
+data_path,core_area_um2,14656.7
+data_path,die_area_um2,15219.2
 data_path,excepted_endpoints,280
 data_path,exceptions,12
-data_path,hold_slack_ns,0.00355
+data_path,hold_slack_ns,0.007357
 data_path,max_delays_ns,1.0416
 data_path,period_ns,1.0416
-data_path,power_mw,49.1275
-data_path,setup_slack_ns,0.006331
-data_path,synth_cells,41231
-data_path,timed_endpoints,39688
-data_path,wire_length_um,378425
+data_path,power_mw,49.5061
+data_path,setup_slack_ns,0.000151
+data_path,synth_cells,42104
+data_path,timed_endpoints,41720
+data_path,wire_length_um,375987
 llc_top,bench_data_in_lines_per_cycle,0.5
 llc_top,bench_data_out_lines_per_cycle,0.5
 llc_top,bench_lookup_latency_cycles,6

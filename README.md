@@ -148,3 +148,16 @@ Build output goes to `build/`, which is not committed.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, floorplan, constraints, verification and design notes |
 | `runs/` | the run table and run records |
+| `flow/retired/` | ECO scripts that earlier layouts ran and the current build does not, outside the build and CI |
+
+## Retired ECO scripts
+
+The current layouts need no ECO script or metal patch outside the flow; the
+timing ECO of each level is a flow stage (`make eco-LEVEL`). Two scripts of
+earlier top layouts stay in `flow/retired/`, each named by the commit at which
+it ran:
+
+| script | ran at | layout | replaced by |
+|---|---|---|---|
+| `llc_top_partition_clock_b3a99d0.tcl` | `b3a99d0` | top-p12 | `flow/llc_top/clock_align.tcl` (`a712fa4`) |
+| `llc_top_eco_edits_a712fa4.tcl` | `a712fa4` | top-p13 | the slew limit in `constraints/llc_top.sdc` (`6c8dbc5`); its clock alignment stays in the ECO |
