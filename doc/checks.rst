@@ -144,13 +144,23 @@ level. Items that a level's config does not define are printed as ``n/a``.
    * - chains
      - the netlist
      - every flop is a scan flop except the two stages of a reset or crossing
-       synchronizer
+       synchronizer, found by structure: a plain first stage with an
+       asynchronous reset, or fed from another clock, within three cells of a
+       plain second stage on the same clock; buffers and hold buffers count as
+       no cell
    * - routing layers
      - ``MAX_ROUTING_LAYER``, ``MIN_ROUTING_LAYER``, ``[routing] top_layer``
        of the sign-off configuration
      - the flow routes up to the top layer that the specification gives the
        level (M5 in the partitions, M7 at the top), and every signal port lies
        within the flow's routing layers
+
+The chains item counted buffers as cells until the fifteenth pass, when the
+data path's ECO put a hold buffer between the stages of its ring node's
+``u_cfg_taken_sync`` and the item failed on its final database. With buffers
+left out it passes there, and it was seen to fail on a copy of the same
+database whose first stage takes its data from its own second stage (both
+stages reported as neither scan flops nor synchronizer stages).
 
 Both partitions take ``FLOORPLAN_UTILIZATION`` 53 from their shared settings,
 which is the starting utilization that the specification gives them, so the

@@ -410,7 +410,11 @@ proc fanin_flops { iterm depth } {
   set frontier [list $iterm]
   for {set level 0} {$level < $depth} {incr level} {
     set next {}
-    foreach sink $frontier {
+    # A buffer or a hold buffer counts as no cell: the ECO's hold buffers between a
+    # synchronizer's stages left the data path's second stage four cells from its first
+    while { [llength $frontier] > 0 } {
+      set sink [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
       set net [$sink getNet]
       if { $net eq "NULL" } {
         continue
@@ -424,9 +428,14 @@ proc fanin_flops { iterm depth } {
         if { [regexp "$::scan_pattern|$::plain_pattern" [$master getName]] } {
           lappend flops $inst
         } elseif { [$master getType] ne "BLOCK" } {
+          set buffer [regexp {^(BUF|HB)} [$master getName]]
           foreach input [$inst getITerms] {
             if { [$input isInputSignal] } {
-              lappend next $input
+              if { $buffer } {
+                lappend frontier $input
+              } else {
+                lappend next $input
+              }
             }
           }
         }
