@@ -25,10 +25,10 @@ once on a probe that gave a die of 563.220 x 282.150 um.
 Sizes
 -----
 
-The partitions' sizes are those of their abstracts in the second routing pass
-(the sub-bank on the RTL of ``784e7f2``, the data path with its 56 um band).
-Every other figure follows from them and from the rules in this section; the
-figures below were read from the top's floorplan of that pass (top-fp-2).
+The partitions' sizes are those of their abstracts on the RTL of the
+fourteenth pass (runs ts-p14 and dp-p14b). Every other figure follows from
+them and from the rules in this section; the figures below were read from the
+top's placement of the fifteenth pass (top-p15).
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +37,10 @@ figures below were read from the top's floorplan of that pass (top-fp-2).
      - size (um)
      - rule
    * - ``tag_subbank``
-     - 111.726 x 170.370
+     - 114.642 x 170.370
      - the partition's abstract
    * - ``data_path``
-     - 174.960 x 86.400
+     - 176.148 x 86.400
      - the partition's abstract
    * - core margin
      - 1.080
@@ -53,10 +53,10 @@ figures below were read from the top's floorplan of that pass (top-fp-2).
      - 14.016
      - rows between the data path and the sub-bank row, at least 14
    * - sub-bank row
-     - 479.790 x 170.370
+     - 491.778 x 170.370
      - four sub-banks, centred on the die
    * - channels
-     - 10.962
+     - 11.070
      - between neighbouring sub-banks, 10.8 widened until the sub-bank pitch
        is a multiple of 0.432, at most 12
    * - north strip
@@ -74,7 +74,8 @@ path, the band (14 um), a sub-bank and the north strip (4.32 um), rounded up
 to a row (0.27 um). The width is twice the height unless the sub-bank row
 needs more, in which case the height follows the width. The data path's height
 therefore sets the die. Each um of it adds 2 um of width, and with the present
-86.4 um the sub-bank row leaves about 41.5 um of empty rows at each end.
+86.4 um the sub-bank row leaves 34.3 um of empty rows at its west end and
+34.9 um at its east end.
 
 Partition corners are placed on a 0.432 um grid in x, a multiple of both the
 site width and the M5 track pitch, so that partition pins land on the top's
@@ -85,7 +86,9 @@ Partition placement
 -------------------
 
 All partitions are placed in orientation R0, with status FIRM, by
-``flow/llc_top/macro_place.tcl``, which finds them by master name.
+``flow/llc_top/macro_place.tcl``, which finds them by master name. The
+corners below were read from the top's placement of the fifteenth pass
+(top-p15).
 
 .. list-table::
    :header-rows: 1
@@ -94,20 +97,20 @@ All partitions are placed in orientation R0, with status FIRM, by
      - lower left (um)
      - upper right (um)
    * - ``u_subbank0``
-     - 35.424, 91.824
-     - 143.100, 262.194
+     - 35.424, 105.840
+     - 150.066, 276.210
    * - ``u_subbank1``
-     - 154.224, 91.824
-     - 261.900, 262.194
+     - 161.136, 105.840
+     - 275.778, 276.210
    * - ``u_subbank2``
-     - 273.024, 91.824
-     - 380.700, 262.194
+     - 286.848, 105.840
+     - 401.490, 276.210
    * - ``u_subbank3``
-     - 391.824, 91.824
-     - 499.500, 262.194
+     - 412.560, 105.840
+     - 527.202, 276.210
    * - ``u_data_path``
-     - 92.448, 5.424
-     - 301.968, 77.784
+     - 106.704, 5.424
+     - 282.852, 91.824
 
 The data path's x is taken from the pin-order list (the difference between a
 top pin's x and its data-path pin's x, which must be one value for all 1,702

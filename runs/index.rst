@@ -760,7 +760,39 @@ from route-3 on from the second, where hold is after repair.
      - 7,536 + 1,873
      - 51,587
      - `fourteenth pass <fourteenth_pass.rst>`_
-
+   * - dp-p14b (sign-dp-13)
+     - ``data_path``
+     - dp-p14b after its ECO, finished in the fifteenth pass (one round of repair, a second that changed nothing), full sign-off run: SIGNOFF PASS
+     - +0.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 7,551.3 + 1,872.6
+     - 51,718
+     - `fifteenth pass <fifteenth_pass.rst>`_
+   * - top-p15
+     - ``llc_top``
+     - RTL of the fourteenth pass, from synthesis on both partitions' final views, with the top's SDC holding every pin to 320 ps; detailed routing with no violation after 5 iterations; three-round ECO (its first attempt stopped on a pin without an access point) and GDS
+     - -420.9 (flow, extracted, after the second ECO round)
+     - -9,284.5 (flow, after the first round)
+     - +5.7 (flow, after the second round)
+     - 0
+     - 0 router
+     - 2,813.7 + 93,345.4
+     - 16,039
+     - `fifteenth pass <fifteenth_pass.rst>`_
+   * - top-p15 (sign-top-11, flat-top-12)
+     - ``llc_top``
+     - top-p15 read by a full sign-off run and by flat timing at SS and FF
+     - -429.3 (flat -408.4)
+     - -6,029 (flat -5,089.9)
+     - -34.4 (FF; flat -6.8 at FF)
+     - 0
+     - 0 (331 of 1,653 windows)
+     - 158,608 (die)
+     - 16,039
+     - `fifteenth pass <fifteenth_pass.rst>`_
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;
 the others are the sign-off tool's at SS with extracted parasitics.

@@ -8,14 +8,14 @@ It is built in ASAP7 for 960 MHz at SS (0.63 V, 100 C) as a top level
 `llc_top` with two hardened partitions: `tag_subbank`, placed four times, and
 `data_path`.
 
-![llc_top routed, run eco-top-9](doc/images/llc_top_route_topeco9.png)
+![llc_top routed, run top-p15](doc/images/llc_top_route_topp15.png)
 
-*`llc_top` routed after its ECO (run eco-top-9; the flow's final report), die
+*`llc_top` routed after its ECO (run top-p15; the flow's final report), die
 563.22 x 281.61 um, fixed: four sub-banks along the north edge, the data path
 in the south-centre behind its data pins, the top's logic in the band between
-them and east of the data path. Its clock tree is in
-[doc/images](doc/images/llc_top_clocks_topeco9.png); the routed data path (run
-dp-exp-2) and sub-bank (run eco-1) of earlier passes are there too.*
+them and east of the data path. The worst setup path of the same report is in
+[doc/images](doc/images/llc_top_worst_path_topp15.png); the routed data path
+(run dp-p14b) and sub-bank (run ts-p14) are there too.*
 
 The design is not signed off. In the fourteenth pass (record in
 [runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) two faults of the frozen
@@ -27,15 +27,18 @@ an `mdin` or `mdout` line now moves through the line buffers whole in one
 cycle, so both data links carry one line per two cycles at the same time. The
 legal range of P is now 4,480 to 7,472 cycles. The bench has the three refresh
 cases and a run with both links busy, each seen failing on the RTL before.
-The sub-bank was built again on the new RTL (ts-p14) and its full sign-off run
-ends in **SIGNOFF OPEN** (sign-ts-13), open only on its maximum port budgets
-(`tag_subbank:sdc`): setup +13.1 ps, hold +8.8 ps at FF. The data path's first
-build on the new RTL (dp-p14) did not converge in detailed routing, because
-the new registers crowd the rows under the link pins; its flow now thins
-those rows during global placement, and that build (dp-p14b) routes with no
-violation after 22 iterations. Its ECO was still running at the end of the
-pass, and no sign-off check has read it. The top has not been built on the new RTL, and no
-level has a sign-off run of its current layout except the sub-bank.
+
+Every level is now laid out on that RTL (record of the fifteenth pass in
+[runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)). The data path's full
+sign-off run ends in **SIGNOFF PASS** (sign-dp-13). The sub-bank's ends in
+**SIGNOFF OPEN**, open only on its maximum port budgets (sign-ts-13). The
+top (top-p15), built from synthesis on both partitions' final views with its
+SDC holding the partitions' pins to the slew limit, is open on setup and slew
+(sign-top-11): the response merge's nets run from its source queues in the
+band west of the data path to the `mrsp_flit` registers east of it on M2 and
+M3, round the data path, and miss setup by up to 429.3 ps at SS. Its clock
+checks now pass, and flat timing reads 89.2 ps of core-clock skew across the
+levels at SS (103.2 ps at FF).
 
 RTL freeze is declared with the ring node's change of the ninth pass (see
 [RTL freeze](#rtl-freeze)). Figures name their runs (records in
@@ -45,28 +48,28 @@ RTL freeze is declared with the ring node's change of the ninth pass (see
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | current RTL: `tag_subbank` +13.1 ps; `data_path` and `llc_top` not yet built on it (earlier RTL: `data_path` +6.3 ps, `llc_top` -33.4 ps, 7 endpoints, top-p12) | sign-ts-13; sign-dp-11, sign-top-10a |
-| hold, every corner | met | current RTL: `tag_subbank` +8.8 ps at FF; earlier RTL: `data_path` +3.6 ps, `llc_top` +9.8 ps at FF (top-p12) | sign-ts-13; sign-dp-11, sign-top-10a |
-| slew, capacitance | Liberty and SDC limits | current RTL: `tag_subbank` met; earlier RTL: `data_path` met, `llc_top` (top-p12) 3 pins over the slew limit at SS (worst `_11896_/B` at 348.5 ps), and in flat timing 499 pins inside the partitions over 320 ps (worst 3,715.6 ps), which the partitions' views do not limit and the top's SDC now does | sign-ts-13; sign-dp-11, sign-top-10a, flat-top-10s |
+| core clock, setup at SS | 1.0416 ns, extracted, 5% derates | `tag_subbank` +13.1 ps, `data_path` +0.2 ps, `llc_top` -429.3 ps (54 endpoints, the response merge's `mrsp_flit` registers) | sign-ts-13, sign-dp-13, sign-top-11 |
+| hold, every corner | met | `tag_subbank` +8.8 ps and `data_path` +7.4 ps at FF; `llc_top` -34.4 ps at FF and -12.9 ps at SS at one partition feedthrough (`scan_in[29]` to `u_data_path/scan_in[4]`) | sign-ts-13, sign-dp-13, sign-top-11 |
+| slew, capacitance | Liberty and SDC limits | `tag_subbank` and `data_path` met; `llc_top` 21 pins over the slew limit at SS (worst `_14946_/A` at 770 ps, a response-merge net on M2 and M3); in flat timing 24 pins over at SS (499 on top-p12, before the top's SDC held the partitions' pins) | sign-ts-13, sign-dp-13, sign-top-11, flat-top-12 |
 | lookups per cycle | at least 1.0 | 1.000 | bench of sign-ts-13, func-top2 |
 | data-in lines per cycle | at least 0.5, with both links busy | 0.500, in the stream run's case with `READ` and `WRITE` hits in turn (0.333 on the RTL before the fourteenth pass) | bench of sign-ts-13, func-dp, func-top2 |
 | data-out lines per cycle | at least 0.5, with both links busy | 0.500, in the same case as data-in (0.333 before) | bench of sign-ts-13, func-dp, func-top2 |
 | refreshes per cycle, no demand | at least 1.0 | 1.000 | bench of sign-ts-13, func-top2 |
-| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); in flat timing of top-p12 u_subbank0 misses its lookup request setup at SS by 73.0 ps and its response by 13.3 ps, u_subbank1 its request by 19.7 ps; at FF u_subbank1 and u_subbank2 miss the response's hold by 11.9 and 9.0 ps | sign-ts-8 bench, flat-top-10 |
+| lookup latency, worst sub-bank | at most 7 cycles | 6 (bench); in flat timing of top-p15 every sub-bank's lookup response misses setup at SS (by 359.2 to 408.4 ps) and `u_subbank0` its lookup request by 36.6 ps; at FF the responses miss setup by 42.1 to 97.8 ps and `u_subbank2`'s response misses hold by 6.8 ps | sign-ts-8 bench, flat-top-12 |
 | coverage | 90% of lines and branches | `llc_top` 99.74% / 99.68%, `tag_subbank` 99.33% / 99.16%, `data_path` 100% / 100% | func-top2, func-ts, func-dp |
 | mutants caught | 26 of 30, 14 of 20 in control | `llc_top` 28 of 30, 20 of 20; `tag_subbank` 28 of 30 (1 more proved equivalent), 19 of 20; `data_path` 29 of 30, 19 of 20 | func-top2, func-ts, func-dp |
-| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | current RTL: `tag_subbank` 26,808 routed, `data_path` 51,270 after the tree (dp-p14); earlier RTL: `data_path` 50,139 routed, top 17,158 (top-p12) | ts-p14, dp-p14; dp-p9, top-p12 |
-| SLVT share | at most 32% | current RTL: 21.8% (`tag_subbank`), 20.9% (`data_path` after the tree); earlier RTL: 22.5% routed data path, top 6.0% (top-p12) | the flow's cell reports of ts-p14, dp-p14; dp-p9, top-p12 |
+| cells (estimate 20,000 / 20,000 / 10,000) | planned 40,000 / 40,000 / 20,000 | `tag_subbank` 26,808, `data_path` 51,718, top 16,039 (routed) | ts-p14, dp-p14b, top-p15 |
+| SLVT share | at most 32% | 21.8% (`tag_subbank`), 21.6% (`data_path`), 7.3% (top) | the flow's cell reports of ts-p14, dp-p14b, top-p15 |
 | partition utilization | 53% at the start | 53% outline (52.99% data path) | floorplan check |
-| plain channels | at most 12 um | 10.962 um | top-fp-2 |
-| outline | 2:1 | 563.22 x 281.61 um, 158,608 um2, fixed (the floorplan stops on another die) | top-fp-2 |
-| south pin order | equal to the list | equal, 1,916 pins | top-cts-3 |
-| layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5 | sign-4, sign-dp-1 |
-| scan chains | every flop on a chain, shift passes | current RTL: `tag_subbank` (3,837 flops, ts-p14); earlier RTL: `data_path` (9,096 flops) and `llc_top` with both partitions (27,517 flops, 30 chains) on the routed netlists of dp-p9 and top-p12 | check_scan_shift |
-| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | current RTL: `tag_subbank` 0.46% / 0.63%; earlier RTL: `data_path` 0.50% / 0.47%, top 1.84% / 1.76% | sign-ts-13; sign-dp-11, sign-top-10b, check_ir_shares |
-| core clock skew across levels | at most 100 ps | 172.5 ps at SS, 132.7 ps at FF (top-p12); the top's port registers spread 117.7 ps at SS against 52.1 (65 of 200 over) | flat-top-10, sign-top-10a |
-| flat timing with parasitics | SS and FF | top-p12: setup -142.6 ps at SS (37 endpoints), hold -13.3 ps at SS and -14.2 ps at FF (185 endpoints); 499 pins over the slew limit | flat-top-10, flat-top-10s |
-| DRC, LVS | no class beyond a stock block's | current RTL: `tag_subbank` passes; earlier RTL: the data path passes, and the top passed in the eighth pass (331 of its 1,653 windows, the deck's sample) | sign-ts-13; sign-dp-11, sign-top-9 |
+| plain channels | at most 12 um | 11.070 um | channel check of top-p15 |
+| outline | 2:1 | 563.22 x 281.61 um, 158,608 um2, fixed (the floorplan stops on another die) | floorplan check of top-p15 |
+| south pin order | equal to the list | equal, 1,916 pins | pin-order check of top-p15 |
+| layers | partitions M1 to M5, top to M7 | partitions routed on M2 to M5, top to M7 | floorplan checks of ts-p14, dp-p14b, top-p15 |
+| scan chains | every flop on a chain, shift passes | `tag_subbank` (3,837 flops), `data_path` (9,603 flops) and `llc_top` with both partitions (28,864 flops, 30 chains) on the routed netlists | check_scan_shift on ts-p14, dp-p14b, top-p15 |
+| static IR drop | 3% per rail (0.8% partitions, 2.2% top) | `tag_subbank` 0.46% / 0.63%, `data_path` 0.41% / 0.37%, top 1.84% / 1.84%; sums with the sub-bank 2.30% / 2.47% | sign-ts-13, sign-dp-13, sign-top-11, check_ir_shares |
+| core clock skew across levels | at most 100 ps | 89.2 ps at SS, 103.2 ps at FF; the top's clock checks, the port registers' spread among them, pass | flat-top-12, sign-top-11 |
+| flat timing with parasitics | SS and FF | top-p15: setup -408.4 ps at SS (59 endpoints, the response hops), hold +0.3 ps at SS; at FF setup -97.8 ps (2 endpoints), hold -6.8 ps (195 endpoints) and -9.9 ps on `ring_clk`; 24 pins over the slew limit at SS | flat-top-12 |
+| DRC, LVS | no class beyond a stock block's | all three levels pass; the top's DRC on 331 of its 1,653 windows, the deck's sample | sign-ts-13, sign-dp-13, sign-top-11 |
 
 Cell counts leave out taps and fill; SLVT shares leave out tie cells. The data
 path is about twice its estimate (see [the first synthesis](runs/first_synthesis.rst)).
@@ -76,26 +79,31 @@ path is about twice its estimate (see [the first synthesis](runs/first_synthesis
 Open items are listed in `signoff/pending`, in the design review table
 (`doc/design_review.rst`) and in the run records.
 
-- The RTL of the fourteenth pass has been laid out and signed off only in
-  the sub-bank (sign-ts-13, open on its port budgets). The data path's first
-  build on it did not converge in detailed routing (dp-p14, 321 violations
-  after 45 iterations under its link pins); its rebuild with those rows
-  thinned during placement (dp-p14b) routes clean, but its ECO and sign-off
-  run were unfinished at the end of the pass.
-  The top has not been built on it: no top-level sign-off, flat timing or
-  top scan check has read the current design.
-- On the earlier RTL the top (top-p12) missed setup by 33.4 ps at SS in
-  sign-off (sign-top-10a), on paths from the sub-banks' `rsp_valid` through
-  the response merge to the `mrsp_flit` port registers, and its flat timing
-  (flat-top-10) missed setup at the sub-banks' request inputs (-142.6 ps),
-  hold at partition outputs at FF (-14.2 ps) and core-clock skew across the
-  levels (172.5 ps against 100). The top's SDC now holds the partitions'
-  pins to the slew limit from placement on.
+- Every level is laid out on the RTL of the fourteenth pass. The top
+  (top-p15) misses setup at SS by up to 429.3 ps (sign-top-11) on the
+  response hop: the response merge's nets run from its source queues in the
+  band west of the data path to the `mrsp_flit` registers east of it, and the
+  router takes them round the data path on M2 and M3 (the worst ran 345 um for
+  9.74 kOhm). The ECO's repair estimates such nets on M4 to M7, so each of its
+  three rounds ended 11 to 18 ps above zero on its own estimate, while the
+  extraction after the first two read -460.0 and -420.9 ps (flow) and
+  sign-off read -429.3 ps after the third. A probe that gives the ECO's estimates that
+  net's resistance and capacitance per um is recorded in the fifteenth pass's
+  record; the layout signed off here is not from it.
+- The top also misses hold at one partition feedthrough (`scan_in[29]` to
+  `u_data_path/scan_in[4]`, -34.4 ps at FF), which its repair leaves to the
+  data path's budgets, and 21 pins are over the slew limit at SS. Flat timing
+  (flat-top-12) reads 103.2 ps of core-clock skew across the levels at FF
+  against 100, 89.2 ps at SS.
 - The port budgets measured in flat timing are in the partitions' sign-off
   configurations, and their SDCs do not meet them yet: the sub-bank's
   request, response, data-path and control groups need 0.758 to 0.911 ns
   against 0.729. The minimum outside delays of -2 to -14 ps that both
   partitions need are in their SDCs (-20 ps at every core-clock port).
+  Flat timing of top-p15 (flat-top-12) measured the sub-bank's requests at
+  0.778 ns and its responses at 1.208 ns, and the data path's read responses
+  at 1.127 ns, the response hop's misses; these were not written into the
+  configurations, which this pass's partition sign-off runs read.
 - Mutant survivors are listed with their reasons in the Verification
   document; the reasons rest on reasoning, not on proofs. There has been no
   clean `make signoff`.
