@@ -33,12 +33,14 @@ Every level is now laid out on that RTL (record of the fifteenth pass in
 sign-off run ends in **SIGNOFF PASS** (sign-dp-13). The sub-bank's ends in
 **SIGNOFF OPEN**, open only on its maximum port budgets (sign-ts-13). The
 top (top-p15), built from synthesis on both partitions' final views with its
-SDC holding the partitions' pins to the slew limit, is open on setup and slew
-(sign-top-11): the response merge's nets run from its source queues in the
-band west of the data path to the `mrsp_flit` registers east of it on M2 and
-M3, round the data path, and miss setup by up to 429.3 ps at SS. Its clock
-checks now pass, and flat timing reads 89.2 ps of core-clock skew across the
-levels at SS (103.2 ps at FF).
+SDC holding the partitions' pins to the slew limit, ends its full sign-off
+run in **SIGNOFF FAIL** (sign-top-11): open on setup, on hold at one
+partition feedthrough, on slew and on the sub-bank's open run, and failed
+only on the clocks check's pending row, which had no miss left under it and
+is removed. The response merge's nets run from its source queues in the band
+west of the data path to the `mrsp_flit` registers east of it on M2 and M3,
+round the data path, and miss setup by up to 429.3 ps at SS. Flat timing
+reads 89.2 ps of core-clock skew across the levels at SS (103.2 ps at FF).
 
 RTL freeze is declared with the ring node's change of the ninth pass (see
 [RTL freeze](#rtl-freeze)). Figures name their runs (records in
@@ -157,6 +159,7 @@ Build output goes to `build/`, which is not committed.
 | `doc/` | specification, interface, design review, floorplan, constraints, verification and design notes |
 | `runs/` | the run table and run records |
 | `flow/retired/` | ECO scripts that earlier layouts ran and the current build does not, outside the build and CI |
+| `flow/probes/` | scripts of probe runs that the run records cite, outside the build and CI |
 
 ## Retired ECO scripts
 
