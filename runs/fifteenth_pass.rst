@@ -160,6 +160,51 @@ each round leaves it.
    run top-p15): launched in the first sub-bank, through the response merge
    round the data path to the ``mrsp_flit`` registers.
 
+Probe: the ECO with the routed net's wire (topv)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ECO, from copies of top-p15's ``6_0_routed`` database, SPEF, SDC and
+stuck-pin list in a build folder of its own, on six threads beside the
+sign-off run, with ``flow/probes/llc_top_eco_wire_rc.tcl`` as its edit script:
+before each round's repair the signal wire for the repair's own estimates is
+52 Ohm/um and 0.25 fF/um, the worst net's figures above, in place of M4 to
+M7. Its first attempt stopped on another pin without an access point, and it
+was started again with both pins' nets unrouted in round 1. Figures are the
+flow's own, from its extraction at the start of each round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - top-p15 (signed off)
+     - probe topv
+   * - 1: repair
+     - ``repair_design`` 181 buffers on 209 nets; setup repair ends at
+       +18.1 ps on its estimate; 636 nets routed again
+     - ``repair_design`` 347 buffers on 213 nets; setup repair (564 cells
+       resized, 14 buffers) ends at -299.6 ps on its estimate; 1,630 nets
+       routed again
+   * - 2: start
+     - setup -460.0 ps, hold +4.3 ps, 22 slew misses
+     - setup -175.3 ps, hold +1.8 ps, 8 slew misses
+   * - 2: repair
+     - ends at +11.4 ps on its estimate; 93 nets routed again
+     - ends at -320.8 ps on its estimate; 218 nets routed again
+   * - 3: start
+     - setup -420.9 ps, hold +5.7 ps, 22 slew misses
+     - setup -211.4 ps, hold +4.9 ps, 8 slew misses
+
+After its first round the probe's worst path (``u_subbank0/rsp_valid`` to
+``mrsp_flit[41]``) runs through ``BUFx12f`` repeaters that the first round
+put on the long nets. The estimate that matches the worst net took the first
+extraction from -460.0 to -175.3 ps and the slew misses from 22 to 8, but
+judges every other net as slow as that one: from then on the repair reads
+100 to 300 ps below the extraction, and round 2 made the extraction worse
+(-211.4 ps). Neither setting closes the response hop; the estimate and the
+route have to agree, by keeping these nets on M4 and above or the merge's
+queues beside the ``mrsp`` logic, before the top is built again. The probe's
+third round was stopped at the landing; the signed-off layout is top-p15.
+
 Sign-off and flat timing of top-p15
 -----------------------------------
 
@@ -185,6 +230,9 @@ Sign-off and flat timing of top-p15
        against 2.2%), lvs, and drc (331 of the 1,653 windows, the deck's
        sample; 440,226 markers in 20 rules that stock blocks break too are
        not judged)
+   * - sign-top-11c (``signoff run --only clocks``, four threads)
+     - clocks passes (16 of 16 items) with the row ``llc_top:clocks`` taken
+       out of ``signoff/pending``
    * - flat-top-12 (``scripts/flat_timing.sh`` at SS and FF, two cores)
      - SS: setup -408.4 ps (59 endpoints, TNS -5,089.9 ps), the response hop
        of every sub-bank (-359.2 to -408.4 ps), the data path's read

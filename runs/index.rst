@@ -793,6 +793,18 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      - 16,039
      - `fifteenth pass <fifteenth_pass.rst>`_
+   * - topv (probe)
+     - ``llc_top``
+     - top-p15's routed database, its ECO with a signal wire estimate of 52 Ohm/um and 0.25 fF/um (``flow/probes/llc_top_eco_wire_rc.tcl``); stopped in its third round
+     - -175.3 (flow, extracted, after the first round; -211.4 after the second)
+     -
+     - +1.8 (flow, after the first round)
+     -
+     -
+     -
+     -
+     - `fifteenth pass <fifteenth_pass.rst>`_
+
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;
 the others are the sign-off tool's at SS with extracted parasitics.
