@@ -56,6 +56,12 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
+# The response merge's last three levels ahead of each mrsp_flit register move onto it after
+# global placement, so that the late grants gate the sources' bits beside the OR tree and not
+# beside the source queues (merge_place.tcl)
+export MERGE_PLACE_LEVELS = 6
+export MERGE_PLACE_DATA_PATH = u_data_path
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/merge_place.tcl
 
 # Clock tree
 # The partitions are sinks of the top's tree, and the tree builder takes their insertion delay

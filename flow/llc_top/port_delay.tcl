@@ -5,7 +5,11 @@
 # its port buffer becomes a delay cell of the same height in place: HB4xp67 (RVT) takes about
 # 34 ps at FF and 70 ps at SS against 13 and 23 ps for BUFx2 (LVT). Only a pin with setup
 # slack for that change is touched. The nets are routed again with the repair's.
+# A pin is taken below the repair's own hold margin of 10 ps, since the sign-off tool extracts
+# the new wires afresh: taken only below 0 ps, three data-path feedthroughs (da_rdata[111],
+# [45] and [54]) missed hold by 0.4 ps at FF in sign-off (sign-top-12).
 set delay_cell HB4xp67_ASAP7_75t_R
+set delay_hold_margin 10.0
 set delay_setup_room 120.0
 set swapped 0
 set short 0
@@ -33,7 +37,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   set hold [get_property $sta_pin slack_min]
-  if { $hold eq "" || $hold == "INF" || $hold >= 0 } {
+  if { $hold eq "" || $hold == "INF" || $hold >= $delay_hold_margin } {
     continue
   }
   set setup [get_property $sta_pin slack_max]
