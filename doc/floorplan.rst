@@ -28,8 +28,8 @@ Sizes
 The partitions' sizes are those of their abstracts on the RTL of the
 fourteenth pass (runs ts-p14 and dp-p14b). Every other figure follows from
 them and from the rules in this section; the figures below were read from the
-top's placement of the fifteenth pass (top-p15), which the present layout
-(top-p16) keeps.
+top's floorplan of the fifteenth pass (top-p15), which the present layout
+(top-p17) keeps.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +88,8 @@ Partition placement
 
 All partitions are placed in orientation R0, with status FIRM, by
 ``flow/llc_top/macro_place.tcl``, which finds them by master name. The
-corners below were read from the top's placement of the fifteenth pass
-(top-p15), which top-p16 keeps.
+corners below were read from the top's floorplan of the fifteenth pass
+(top-p15), which top-p17 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +271,38 @@ and M9 at 0.114 um, because the default via arrays break the rule deck's cut
 spacing. The platform gives M8 and M9 no resistance, so
 ``flow/llc_top/wire_rc.tcl`` sets 8.4e-3 and 8.9e-3 ohm per square from the
 extraction rules.
+
+Response merge placement
+------------------------
+
+The response merge sends one candidate a cycle to the ``mrsp_flit``
+registers: each bit is an OR of the five sources' bits, each gated by that
+source's grant, and the grant is late, since it comes from a sub-bank's
+``rsp_valid`` through the arbitration. The global placer puts a source's
+gating cells beside its queue, where most of their inputs come from, so the
+first source's grant ran west across the band and its gated bits came back
+east to the OR tree.
+
+After global placement and before the first repair,
+``flow/llc_top/merge_place.tcl`` moves every ``mrsp_flit`` register, and the
+cells from its D pin back to the sources' gating cells, to the register's
+place, clamped to the rows below the band and east of the data path (at
+least 2 um east of it and 4 um below its north edge). The walk follows nets
+with a single load, so it stops at the grants, the send enable and the
+queues' shared signals; it passes buffers without counting them, and it
+stops after a cell that reads a partition's output, which is the gating cell
+(it also chooses between the queue's head and the arriving flit). The
+placer's buffers ahead of the moved cells are removed, and the repair after
+placement buffers those nets again. The long wires then carry the queues'
+bits, which leave registers, and the sub-banks' outputs, while each grant
+stays beside the OR tree. In top-p17 the script moved 378 cells
+with the 48 registers and removed 115 buffers.
+
+Registers left where the placer put them, some in the band above the data
+path's north-east corner, drew every source's bits into the band's east end,
+and the global router still had overflow there after its 30 rounds (probe
+mp3 of the seventeenth pass). Below the band, bits from the west cross the
+data path on M6 and M7.
 
 Routing
 -------

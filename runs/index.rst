@@ -848,6 +848,94 @@ from route-3 on from the second, where hold is after repair.
      -
      -
      - `sixteenth pass <sixteenth_pass.rst>`_
+   * - ts-p14 (sign-ts-14)
+     - ``tag_subbank``
+     - ts-p14 read again by a full sign-off run, without ``--record``: SIGNOFF OPEN (sdc, its pending row); figures as sign-ts-13 but the mutant score (93.3%)
+     - +13.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,731 + 6,742
+     - 26,808
+     - `seventeenth pass <seventeenth_pass.rst>`_
+   * - dp-p14b (sign-dp-14)
+     - ``data_path``
+     - dp-p14b read again by a full sign-off run, without ``--record``: SIGNOFF PASS; figures as sign-dp-13
+     - +0.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 7,551.3 + 1,872.6
+     - 51,718
+     - `seventeenth pass <seventeenth_pass.rst>`_
+   * - mp1 (probe)
+     - ``llc_top``
+     - top-p15's global placement; the last three cells ahead of each ``mrsp_flit`` register moved onto it, buffers counted as cells; placement, tree, global route
+     - -18.1 (flow, global-route parasitics; +33.2 after placement, -20.5 after the tree)
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - `seventeenth pass <seventeenth_pass.rst>`_
+   * - mp2 (probe)
+     - ``llc_top``
+     - as mp1, buffers passed and the placer's buffers ahead of the moved cells removed (313 cells, 102 buffers)
+     - -57.8 (flow, global-route parasitics; +75.5 after placement, -8.2 after the tree)
+     -
+     - -5.7 (flow)
+     - 0
+     -
+     -
+     -
+     - `seventeenth pass <seventeenth_pass.rst>`_
+   * - mp3 (probe)
+     - ``llc_top``
+     - as mp2, the walk ending after the cell that reads a partition's output (378 cells, 115 buffers); stopped in global routing
+     - +8.6 (flow, after the tree; +122.9 after placement)
+     -
+     -
+     - overflow after 30 rounds
+     -
+     -
+     -
+     - `seventeenth pass <seventeenth_pass.rst>`_
+   * - p17g (probe)
+     - ``llc_top``
+     - global routing of top-p17's clock-tree database with the flow's router arguments (``flow/probes/llc_top_grt_layers.tcl``)
+     - -24.2 (flow, global-route parasitics)
+     - -40.2 (flow)
+     - -9.8 (flow)
+     - 0
+     -
+     -
+     -
+     - `seventeenth pass <seventeenth_pass.rst>`_
+   * - top-p17
+     - ``llc_top``
+     - top-p15's synthesis and floorplan, placed again with the response merge's gating and OR tree moved with their ``mrsp_flit`` registers below the band east of the data path (``merge_place.tcl``); tree, routing, three-round ECO with port delay cells below 10 ps of hold; GDS
+     - -41.6 (flow, extracted, before the ECO; +4.4 after its second round)
+     -
+     - +6.4 (flow, after the second round)
+     - 0
+     - 0 router
+     - 2,928.4 + 93,345.4
+     - 16,775
+     - `seventeenth pass <seventeenth_pass.rst>`_
+   * - top-p17 (sign-top-13, flat-top-14)
+     - ``llc_top``
+     - top-p17 read by a full sign-off run and by flat timing at SS and FF
+     - +14.1 (flat -49.0)
+     - 0 (flat -129.8)
+     - +10.1 (FF; flat +10.0 at FF)
+     - 0
+     - 0 (331 of 1,653 windows)
+     - 158,608 (die)
+     - 16,775
+     - `seventeenth pass <seventeenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;
