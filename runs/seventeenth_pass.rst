@@ -251,7 +251,17 @@ A probe on the top's final database with its SPEF at both corners
 
 The ECO's ``repair_design`` left the first two nets unbuffered and the
 ECO's port buffer sizing (``port_drive.tcl``) left the two port buffers as
-they were; why the repair passed the first two was not found in this pass.
+they were. A second probe on the same database (``feedthrough.tcl``, then
+``repair_design -slew_margin 20 -cap_margin 20 -verbose``, four threads,
+without the ECO's placement estimates) found 15 slew misses and counted 15
+nets repaired with no buffer inserted and no cell resized, and the four pins
+stayed where they were. In that probe ``feedthrough.tcl`` holds the two
+``scan_out`` nets, which the ECO gives back to repair with
+``scan_feedthrough.tcl`` (not run in the probe). The two read-response
+nets are not held. So the repair does not buffer a net whose driver is a
+partition's output pin here, and the port buffers of the two ``scan_out``
+nets were not strengthened; the ECO's own logs do not say why. Neither was
+proved further in this pass.
 
 Skew
 ~~~~
