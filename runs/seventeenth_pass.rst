@@ -258,10 +258,10 @@ nets repaired with no buffer inserted and no cell resized, and the four pins
 stayed where they were. In that probe ``feedthrough.tcl`` holds the two
 ``scan_out`` nets, which the ECO gives back to repair with
 ``scan_feedthrough.tcl`` (not run in the probe). The two read-response
-nets are not held. So the repair does not buffer a net whose driver is a
-partition's output pin here, and the port buffers of the two ``scan_out``
-nets were not strengthened; the ECO's own logs do not say why. Neither was
-proved further in this pass.
+nets are not held, and the repair did not buffer either of them; both are
+driven by a partition's output pin, which may be the reason, but that was
+not shown. Why the port buffers of the two ``scan_out`` nets were not
+strengthened was not looked into; the ECO's logs were not searched for it.
 
 Skew
 ~~~~
