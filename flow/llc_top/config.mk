@@ -111,6 +111,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export ECO_ROUNDS = 3
 export ECO_PRE_REPAIR_TCL = $(LEVEL_DIR)/eco_pre_repair.tcl
 export ECO_EDIT_TCL = $(LEVEL_DIR)/eco_edits.tcl
+# A repeater half way along a net whose extracted slew is within this margin (percent) of
+# the limit, and whose farthest load is more than this many um from its driver
+# (slew_repeaters.tcl)
+export SLEW_REPEAT_CELL = BUFx6f_ASAP7_75t_L
+export SLEW_REPEAT_MARGIN = 5
+export SLEW_REPEAT_DISTANCE = 80
 # Lead of each partition's registers on the top's own registers, in ps at the slow corner.
 # Its wires make the top's path to a partition pin slow less from SS to FF than the trees,
 # so a partition balanced at SS is late at FF: on sign-top-5a the data path sat 58 ps after

@@ -16,14 +16,17 @@ if { $::eco_round == 1 && $::eco_step eq "before_global_route" } {
     unset ::eco_touch_iterms
   }
   source $::env(LEVEL_DIR)/clock_sinks.tcl
+  source $::env(LEVEL_DIR)/slew_repeaters.tcl
   # Port buffers of partition inputs that miss hold become delay cells in this round too:
   # left to the second round, u_subbank1/scan_in[2] stayed at -43.6 ps after the first
   # round's hold repair, which leaves those nets alone, and each round costs a detailed route
   source $::env(LEVEL_DIR)/port_delay.tcl
   source $::env(LEVEL_DIR)/port_drive.tcl
 } elseif { $::eco_step eq "global_route" } {
-  # Slow the port buffers of partition inputs that still miss hold, against the wires of the
-  # round before, which hold the new clock alignment
+  # Repeaters on long nets over the slew margin, and slower port buffers on partition inputs
+  # that still miss hold, against the wires of the round before, which hold the new clock
+  # alignment
+  source $::env(LEVEL_DIR)/slew_repeaters.tcl
   source $::env(LEVEL_DIR)/port_delay.tcl
   source $::env(LEVEL_DIR)/port_drive.tcl
 }

@@ -17,10 +17,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
 
-  # Take the worst slew on the buffer's own net
+  # Take the worst slew on the buffer's own net, at its ports too: read at its pins only, an
+  # output port buffer 186 um from its port (output5981, BUFx2) was left with 357 ps at the
+  # port (sign-top-13)
   set worst 0.0
+  set pins {}
   foreach iterm [[$output getNet] getITerms] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  foreach bterm [[$output getNet] getBTerms] {
+    lappend pins [get_ports [$bterm getName]]
+  }
+  foreach pin $pins {
     foreach property {slew_max_rise slew_max_fall} {
       set slew [get_property $pin $property]
       if { $slew ne "" && $slew > $worst } {
