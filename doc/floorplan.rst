@@ -29,7 +29,7 @@ The partitions' sizes are those of their abstracts on the RTL of the
 fourteenth pass (runs ts-p14 and dp-p14b). Every other figure follows from
 them and from the rules in this section; the figures below were read from the
 top's floorplan of the fifteenth pass (top-p15), which the present layout
-(top-p17) keeps.
+(top-p18) keeps.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ Partition placement
 All partitions are placed in orientation R0, with status FIRM, by
 ``flow/llc_top/macro_place.tcl``, which finds them by master name. The
 corners below were read from the top's floorplan of the fifteenth pass
-(top-p15), which top-p17 keeps.
+(top-p15), which top-p18 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +295,8 @@ stops after a cell that reads a partition's output, which is the gating cell
 placer's buffers ahead of the moved cells are removed, and the repair after
 placement buffers those nets again. The long wires then carry the queues'
 bits, which leave registers, and the sub-banks' outputs, while each grant
-stays beside the OR tree. In top-p17 the script moved 378 cells
-with the 48 registers and removed 115 buffers.
+stays beside the OR tree. In top-p17, whose placement top-p18 keeps, the
+script moved 378 cells with the 48 registers and removed 115 buffers.
 
 Registers left where the placer put them, some in the band above the data
 path's north-east corner, drew every source's bits into the band's east end,
@@ -319,3 +319,15 @@ cost the router's layer assignment put long nets of the response merge on M2
 and M3, whose resistance per um is three to four times that of M6 and M7. A global
 route of the first placement, run as an analysis only, used 9% of M4 and 6%
 of M6 and had no overflow on any layer, the crowded south edge included.
+
+Some long nets still run on M2 and M3, and the repair, which judges slew on
+the M4 to M7 estimate, counts them as repaired. In each ECO round,
+``flow/llc_top/slew_repeaters.tcl`` reads the slew at every load on the
+extracted wires of the round before; a net within 5% of the 320 ps limit or
+over it, whose farthest load is more than 80 um from its driver, gets a
+``BUFx6f`` half way along an L from its driver to its far loads, outside the
+partitions, and the rest is left to the repair. In top-p18 the first round
+placed 25 of them (the data path's read responses to the merge's gating
+cells among them) and the second one, and no pin of the top is over the
+limit. The ECO's port buffer sizing (``flow/llc_top/port_drive.tcl``) reads
+the slew at the ports of a port buffer's net as well as at its pins.

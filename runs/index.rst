@@ -936,6 +936,61 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      - 16,775
      - `seventeenth pass <seventeenth_pass.rst>`_
+   * - pd1 (probe)
+     - ``llc_top``
+     - top-p17 at the start of its third ECO round: the four slew misses' nets, and ``scan_out[26]``'s port buffer replaced by stronger ones (``flow/probes/llc_top_port_drive.tcl``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eighteenth pass <eighteenth_pass.rst>`_
+   * - qh1 (probe)
+     - ``llc_top``
+     - top-p17's final database: hold of the paths from and into the response merge's source queue entries (``flow/probes/llc_top_queue_hold.tcl``)
+     -
+     -
+     - +10.5 (FF, from the queue entries)
+     -
+     -
+     -
+     -
+     - `eighteenth pass <eighteenth_pass.rst>`_
+   * - eco-p18a (probe)
+     - ``llc_top``
+     - top-p17's routed database, ECO with slew repeaters at the repair's 20% margin (131 in the first round); stopped in its third round
+     - -15.2 (flow, extracted, at the start of the third round)
+     -
+     - +6.8 (flow)
+     -
+     -
+     -
+     -
+     - `eighteenth pass <eighteenth_pass.rst>`_
+   * - top-p18
+     - ``llc_top``
+     - top-p17's routed database, three-round ECO with slew repeaters within 5% of the limit (25 in the first round, one in the second) and port buffers sized on their ports' slew; ended after two rounds by its stop test; GDS
+     - 0.0 (flow, extracted, at the start of the third round)
+     -
+     - +6.1 (flow)
+     - 0
+     - 0 router
+     - 2,929.1 + 93,345.4
+     - 16,780
+     - `eighteenth pass <eighteenth_pass.rst>`_
+   * - top-p18 (sign-top-14, sign-top-15, flat-top-15)
+     - ``llc_top``
+     - top-p18 read by two full sign-off runs and by flat timing at SS and FF
+     - +0.04 (flat -48.0)
+     - 0 (flat -121.5)
+     - +9.9 (FF; flat +9.9 at FF)
+     - 0
+     - 0 (331 of 1,653 windows)
+     - 158,608 (die)
+     - 16,780
+     - `eighteenth pass <eighteenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;
