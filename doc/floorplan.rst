@@ -29,7 +29,7 @@ The partitions' sizes are those of their abstracts on the RTL of the
 fourteenth pass (runs ts-p14 and dp-p14b). Every other figure follows from
 them and from the rules in this section; the figures below were read from the
 top's floorplan of the fifteenth pass (top-p15), which the present layout
-(top-p18) keeps.
+(top-p19) keeps.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ Partition placement
 All partitions are placed in orientation R0, with status FIRM, by
 ``flow/llc_top/macro_place.tcl``, which finds them by master name. The
 corners below were read from the top's floorplan of the fifteenth pass
-(top-p15), which top-p18 keeps.
+(top-p15), which top-p19 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ stops after a cell that reads a partition's output, which is the gating cell
 placer's buffers ahead of the moved cells are removed, and the repair after
 placement buffers those nets again. The long wires then carry the queues'
 bits, which leave registers, and the sub-banks' outputs, while each grant
-stays beside the OR tree. In top-p17, whose placement top-p18 keeps, the
+stays beside the OR tree. In top-p17, whose placement top-p19 keeps, the
 script moved 378 cells with the 48 registers and removed 115 buffers.
 
 Registers left where the placer put them, some in the band above the data
@@ -326,7 +326,7 @@ the M4 to M7 estimate, counts them as repaired. In each ECO round,
 extracted wires of the round before; a net within 5% of the 320 ps limit or
 over it, whose farthest load is more than 80 um from its driver, gets a
 ``BUFx6f`` half way along an L from its driver to its far loads, outside the
-partitions, and the rest is left to the repair. In top-p18 the first round
+partitions, and the rest is left to the repair. In top-p19 the first round
 placed 25 of them (the data path's read responses to the merge's gating
 cells among them) and the second one, and no pin of the top is over the
 limit. The ECO's port buffer sizing (``flow/llc_top/port_drive.tcl``) reads

@@ -6,7 +6,10 @@ top (top-p17) routed, repaired and signed off (sign-top-13: setup +14.1 ps
 at SS, hold +10.1 ps at FF, four pins over the 320 ps slew limit at SS). This
 pass gave the top's ECO repeaters on long nets near the slew limit and made
 its port buffer sizing read the slew at the ports, and ran the ECO again on
-top-p17's routed database. Timing figures of the sign-off tool are at SS
+top-p17's routed database (top-p18); then, since core-clock skew across
+the levels grew past the limit, it ran the ECO once more with the data
+path's clock brought 15 ps later (top-p19), which is the layout of this
+pass. Timing figures of the sign-off tool are at SS
 with 5% derates, 30 ps of setup uncertainty and its own extraction; figures
 marked (flow) are the flow's own.
 
@@ -245,7 +248,7 @@ change comes after it, in the wires that its two repair rounds routed again;
 which of them moved the data path's clock was not traced. The top's own
 registers spread over 71.3 ps and the data path's over 81.5 ps, so the two
 spreads together leave little room: a data path 10 to 45 ps later would
-bring the skew under 100 ps on these arrivals.
+bring the skew under 100 ps on these arrivals, which top-p19 does (below).
 
 Probe qh1 (``flow/probes/llc_top_queue_hold.tcl`` on top-p17's final
 database, two threads) read the hold slack around the queue entries, which
@@ -258,17 +261,135 @@ A later data path narrows the hold of its inputs at FF (in flat-top-15
 33.6 ps from the sub-banks' commands and 31.1 ps on the data array group;
 its outputs' groups, down to 14.9 ps on ``memreq``, gain).
 
+The data path's clock 15 ps later (top-p19)
+-------------------------------------------
+
+The data path's lead on the top's registers in the ECO's clock alignment
+(``PARTITION_CLOCK_LEAD``, ECO section of ``flow/llc_top/config.mk``) went
+from 50 to 35 ps. On top-p18 the top's paths into the data path had at
+least +45.3 ps of hold at FF on ``core_clk`` (+16.9 ps on ``ring_clk``, at
+the scan input ``scan_in[4]``) and its paths out of it at least
++202 ps of setup at SS (probe dp1, ``flow/probes/llc_top_data_path_ports.tcl`` on top-p18's
+final database with its SPEF, two threads), and in flat-top-15 its inputs
+held by 31.1 ps and more at FF. ``make
+eco-llc_top`` on twelve threads, from top-p17's routed database again, with
+the build folder pointed at a copy of top-p18's (make found only the ECO's
+inputs changed); 1 hour 16 minutes with the report and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result (top-p19)
+   * - ECO round 1
+     - clock alignment: the data path 21.4 ps before its new target
+       (720.2 ps), one balance buffer added ahead of it (23.3 ps); 25 slew
+       repeaters, one port buffer made ``BUFx6f``; ``repair_design`` 101
+       buffers on 112 nets; hold repair 52 buffers; 365 nets routed again
+   * - ECO round 2
+     - starts at setup -9.9 ps, hold +2.6 ps, no slew miss; one repeater;
+       ``repair_design`` 4 buffers on 15 nets; hold repair 50 buffers; 99
+       nets routed again
+   * - ECO round 3
+     - starts at setup +10.7 ps, hold +2.9 ps, 8 slew misses;
+       ``repair_design`` 4 buffers and 5 resized cells on 13 nets; hold
+       repair 17 buffers; 40 nets routed again
+   * - routed
+     - 16,781 cells (SLVT 6.9%), cell area 2,929.4 um2
+
+.. figure:: ../doc/images/llc_top_route_topp19.png
+
+   ``llc_top`` routed after its ECO (run top-p19, the flow's final routing
+   picture, die 563.22 x 281.61 um).
+
+.. figure:: ../doc/images/llc_top_worst_path_topp19.png
+
+   The worst setup path of top-p19 after its ECO (the flow's final report,
+   run top-p19): from the first sub-bank (magenta) through the band to the
+   response merge east of the data path.
+
+The layout checks, run as for top-p18 in ``build/checks19``, all exit 0
+(SLVT 6.92%, channels 11.070 um, pin order, floorplan, scan shift of all
+28,864 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - sign-top-16 (full run, ``--record``, twelve threads, beside the flat
+       timing and the layout checks)
+     - **SIGNOFF OPEN**, open only on levels (the sub-bank's run,
+       sign-ts-14); 28 passed. slack: setup +9.9 ps at SS
+       (``u_subbank0`` to ``u_response_merge.g_source[3].u_queue.write_select[5]``),
+       +169.5 ps at TT and +256.0 ps at FF; hold +33.1 ps at SS, +17.4 ps
+       at TT and +10.1 ps at FF, in both modes. electrical: no pin over the
+       slew limit (the worst ``_16368_/A1`` at 299.1 ps at SS). power
+       190.35 mW, ir 1.89% on VDD and 1.79% on VSS, lvs, and drc (331 of
+       the 1,653 windows; no violation, 448,485 markers in the 20 rules that
+       stock blocks break too); 39 minutes in all
+   * - check_ir_shares (with ``--run`` of sign-ts-14, sign-dp-14 and
+       sign-top-16)
+     - PASS: VDD 0.46% + 1.89% = 2.35%, VSS 0.63% + 1.79% = 2.42%, against 3%
+   * - flat-top-16 (``scripts/flat_timing.sh`` at SS and FF, side by side)
+     - SS: setup -48.3 ps (7 endpoints, TNS -126.3 ps): the first sub-bank's
+       request inputs (-48.3 ps), the second sub-bank's request inputs
+       (-7.9 ps) and the first sub-bank's lookup request (-6.8 ps); every
+       lookup response meets setup (the worst +55.8 ps); hold +14.4 ps; the
+       same 2 pins over the slew limit (399.6 and 332.3 ps). FF: setup
+       +249.9 ps, hold +10.0 ps on ``core_clk`` and +10.2 ps on
+       ``ring_clk``; 1 pin over the slew limit. Core-clock skew across the
+       levels 81.5 ps at SS and 70.1 ps at FF, both within 100 ps: the
+       data path's ``mdin`` line buffer at 709.0 ps and its ``da_wdata``
+       registers, now the latest, at 790.5 ps
+   * - port budgets (``scripts/port_budgets.py`` on flat-top-16)
+     - the sub-bank's requests 0.774 ns, its responses 0.766 ns (minimum
+       -0.012 ns), the data path's read responses at a minimum of
+       -0.008 ns and its write data inputs at -0.001 ns; every other group
+       within 0.729 ns. The script's change to the partitions' sign-off
+       configurations was taken back
+
+Excerpt: the summary of flat-top-16 at SS (``summary.txt``, written by
+``scripts/flat_timing.sh``)::
+
+    corner slow, output build/flat/flat-top-16/slow
+    libraries 15 cell files (WC_NLDM_LIB_FILES) and 3 macro files
+    link                   pass 175771 cells in llc_top and five partition instances, 40 macros, no black box
+    constraints            pass constraints/llc_top.sdc, func mode, clocks propagated, references at the mean arrival
+    parasitics             pass SPEF of llc_top, tag_subbank (4 placements) and data_path; every loaded net annotated, 1427 drivers without a load
+    slew                   MISS 2 pins over their library's slew limit, worst u_data_path/hold22566/A at 399.6 ps against 320.0, in slew.txt
+    setup core_clk         MISS worst -48.3 ps, TNS -126.3 ps, 7 failing endpoints
+    hold core_clk          pass worst 14.4 ps, TNS 0.0 ps, 0 failing endpoints
+    setup ring_clk         pass worst 840.8 ps, TNS 0.0 ps, 0 failing endpoints
+    hold ring_clk          pass worst 36.3 ps, TNS 0.0 ps, 0 failing endpoints
+    paths setup            pass 20 worst paths of each group in worst_setup.txt
+    paths hold             pass 20 worst paths of each group in worst_hold.txt
+    south registers: 60 behind mreq, 49 behind mrsp
+    ports u_subbank0       MISS worst setup -48.3 ps, hold 16.2 ps, failing: lookup request setup -6.8, request setup -48.3
+    ports u_subbank1       MISS worst setup -7.9 ps, hold 22.7 ps, failing: request setup -7.9
+    ports u_subbank2       pass worst setup 96.5 ps, hold 14.4 ps
+    ports u_subbank3       pass worst setup 35.4 ps, hold 82.6 ps
+    ports u_data_path      pass worst setup 170.8 ps, hold 34.6 ps
+    lookup u_subbank0      MISS edge 1 to 2 and edge 5 to 6 in one cycle each: lookup request setup -6.8, lookup request hold 371.6, lookup response setup 55.8, lookup response hold 226.8 ps
+    lookup u_subbank1      pass edge 1 to 2 and edge 5 to 6 in one cycle each: lookup request setup 127.9, lookup request hold 334.5, lookup response setup 143.0, lookup response hold 136.5 ps
+    lookup u_subbank2      pass edge 1 to 2 and edge 5 to 6 in one cycle each: lookup request setup 212.7, lookup request hold 230.9, lookup response setup 173.1, lookup response hold 100.9 ps
+    lookup u_subbank3      pass edge 1 to 2 and edge 5 to 6 in one cycle each: lookup request setup 140.3, lookup request hold 272.2, lookup response setup 140.5, lookup response hold 193.9 ps
+    south ports            pass worst setup 25.9 ps, hold 65.9 ps
+    skew extremes (late): 790.5 ps at u_data_path/da_wdata[234]$_DFF_P_/CLK, 709.0 ps at u_data_path/u_mdin_port/g_entry[6].entry[241]$_DFF_P_/CLK
+    skew core_clk          pass 81.5 ps over 27700 sinks (late 81.5, early 70.2, with derates 173.4), limit 100 ps
+    port budgets: 40 outside delays of port groups of the five placements, against their mean core_clk arrival, in partition_budgets.txt
+    RESULT MISS slow exit=1 misses=5
+
 Against the bar
 ~~~~~~~~~~~~~~~
 
-Against top-p17, top-p18 has no pin over the slew limit at any corner
-(four at SS before), setup +0.04 ps at SS (+14.1 ps: the first sub-bank's
-``rsp_valid`` path to ``slots_used[2]``, which the ECO left at 0.0 ps on its
-own extraction, its stop test), hold +9.9 ps at FF (+10.1 ps); flat setup
-at SS -48.0 ps (-49.0 ps), two pins over the slew limit in flat timing at SS
-and one at FF (six and three), and core-clock skew across the levels
-107.9 ps at SS (101.3 ps). Against the layout on the frozen RTL (top-p12:
-setup -33.4 ps, hold +9.8 ps at FF, 3 pins over the slew limit; flat timing
-on top-p13: -133.3 ps at SS, skew 118.7 ps), top-p18 is better on setup,
-hold, slew, flat setup and skew; flat setup and skew still miss their
-limits.
+Against top-p17, top-p19 has no pin over the slew limit at any corner
+(four at SS before), setup +9.9 ps at SS (+14.1 ps), hold +10.1 ps at FF
+(+10.1 ps); flat setup at SS -48.3 ps (-49.0 ps), two pins over the slew
+limit in flat timing at SS and one at FF (six and three), and core-clock
+skew across the levels 81.5 ps at SS and 70.1 ps at FF (101.3 and 80.1 ps).
+Against the layout on the frozen RTL (top-p12: setup -33.4 ps, hold
++9.8 ps at FF, 3 pins over the slew limit; flat timing on top-p13:
+-133.3 ps at SS, skew 118.7 ps), top-p19 is better on setup, hold, slew,
+flat setup and skew; flat setup at SS still misses its limit, at the first
+two sub-banks' request inputs.

@@ -991,6 +991,28 @@ from route-3 on from the second, where hold is after repair.
      - 158,608 (die)
      - 16,780
      - `eighteenth pass <eighteenth_pass.rst>`_
+   * - top-p19
+     - ``llc_top``
+     - top-p17's routed database, the ECO of top-p18 with the data path's clock lead on the top's registers at 35 ps in place of 50 (one balance buffer, 23.3 ps, ahead of the data path); three rounds; GDS
+     - +10.7 (flow, extracted, at the start of the third round)
+     -
+     - +2.9 (flow)
+     - 0
+     - 0 router
+     - 2,929.4 + 93,345.4
+     - 16,781
+     - `eighteenth pass <eighteenth_pass.rst>`_
+   * - top-p19 (sign-top-16, flat-top-16)
+     - ``llc_top``
+     - top-p19 read by a full sign-off run and by flat timing at SS and FF
+     - +9.9 (flat -48.3)
+     - 0 (flat -126.3)
+     - +10.1 (FF; flat +10.0 at FF)
+     - 0
+     - 0 (331 of 1,653 windows)
+     - 158,608 (die)
+     - 16,781
+     - `eighteenth pass <eighteenth_pass.rst>`_
 
 The worst placed paths of each level are in `the path excerpts <place_paths.rst>`_.
 Figures marked (flow) are the flow's own timing with estimated parasitics;

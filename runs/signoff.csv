@@ -22,19 +22,19 @@ llc_top,bench_data_out_lines_per_cycle,0.5
 llc_top,bench_lookup_latency_cycles,6
 llc_top,bench_lookups_per_cycle,1
 llc_top,bench_refreshes_per_cycle,1
-llc_top,cell_area_um2,2929.12
+llc_top,cell_area_um2,2929.38
 llc_top,core_area_um2,156788
 llc_top,die_area_um2,158608
 llc_top,excepted_endpoints,176
 llc_top,exceptions,14
-llc_top,hold_slack_ns,0.009894
+llc_top,hold_slack_ns,0.010142
 llc_top,max_delays_ns,1.0416
 llc_top,period_ns,1.0416
-llc_top,power_mw,190.348
-llc_top,setup_slack_ns,3.7e-05
+llc_top,power_mw,190.351
+llc_top,setup_slack_ns,0.009905
 llc_top,synth_cells,11419
 llc_top,timed_endpoints,21360
-llc_top,wire_length_um,349628
+llc_top,wire_length_um,349246
 tag_subbank,bench_data_in_lines_per_cycle,0.5
 tag_subbank,bench_data_out_lines_per_cycle,0.5
 tag_subbank,bench_lookup_latency_cycles,6

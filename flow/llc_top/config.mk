@@ -126,7 +126,12 @@ export SLEW_REPEAT_DISTANCE = 80
 # earliest of the slice (781.0 ps, the latest 910.7): core-clock skew across the levels was
 # 129.7 ps against 100. Half the lead, since the data path's SDC now holds its core-clock
 # inputs against arrivals 20 ps before its registers' mean clock.
-export PARTITION_CLOCK_LEAD = tag_subbank 40 data_path 50
+# At 50 ps the data path's mdin line buffer was the slice's earliest register clock in flat
+# timing of top-p18 (680.7 ps, the latest 788.6 ps): 107.9 ps of skew, with the data path's
+# own registers spread over 81.5 ps and the top's over 71.3 ps. At 35 ps the alignment adds
+# one balance buffer ahead of the data path (23.3 ps), and flat timing of top-p19 reads
+# 81.5 ps at SS and 70.1 ps at FF with hold met at both corners.
+export PARTITION_CLOCK_LEAD = tag_subbank 40 data_path 35
 
 # Finishing
 # Stream each partition's own routed layout into the top's GDS, with the SRAM cells empty
