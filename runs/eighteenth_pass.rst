@@ -9,9 +9,9 @@ its port buffer sizing read the slew at the ports, and ran the ECO again on
 top-p17's routed database (top-p18); then, since core-clock skew across
 the levels grew past the limit, it ran the ECO once more with the data
 path's clock brought 15 ps later (top-p19), which is the layout of this
-pass. Timing figures of the sign-off tool are at SS
-with 5% derates, 30 ps of setup uncertainty and its own extraction; figures
-marked (flow) are the flow's own.
+pass. Timing figures of the sign-off tool are at SS with 5% derates, 30 ps
+of setup uncertainty and its own extraction; figures marked (flow) are the
+flow's own.
 
 Why the four slew misses stayed
 -------------------------------
@@ -91,8 +91,10 @@ near the limit or over it and leaves the rest to the repair, as before.
 
 The slew misses left at the start of the second round of both runs were a
 hold buffer of the first round (``hold12878``, ``hold12973``) that drives
-the read-data queue's ``stored[1]`` inputs (380 to 384 ps), which the
-second round's repair resized, and in top-p18 one pin at 320.2 ps.
+the read-data queue's ``stored[1]`` inputs (380 to 384 ps), and in
+top-p18 one pin at 320.2 ps (probes on copies of each run's
+``6_eco_round`` database and SPEF, two threads); neither run started its
+third round with a slew miss.
 
 The top (top-p18)
 -----------------
@@ -163,12 +165,12 @@ Sign-off and flat timing of top-p18
        modes), clocks, power (190.35 mW), ir (1.88% on VDD and 1.78% on VSS,
        against 2.2%), lvs, and drc (331 of the 1,653 windows, the deck's
        sample; no violation, and 448,394 markers in 20 rules that stock
-       blocks break too are not judged); 45 minutes in all
+       blocks break too are not judged); 37 minutes in all
    * - sign-top-15 (full run, ``--record``, twelve threads, with the pending
-       rows of this pass)
+       row ``llc_top:electrical`` removed)
      - **SIGNOFF OPEN**, open only on levels (the sub-bank's run,
-       sign-ts-14); 28 passed, every figure as in sign-top-14; DRC 38
-       minutes, 39 minutes in all
+       sign-ts-14); 28 passed, every figure as in sign-top-14; 38 minutes
+       in all
    * - check_ir_shares (with ``--run`` of sign-ts-14, sign-dp-14 and
        sign-top-14)
      - PASS: VDD 0.46% + 1.88% = 2.34%, VSS 0.63% + 1.78% = 2.41%, against 3%
@@ -251,10 +253,10 @@ spreads together leave little room: a data path 10 to 45 ps later would
 bring the skew under 100 ps on these arrivals, which top-p19 does (below).
 
 Probe qh1 (``flow/probes/llc_top_queue_hold.tcl`` on top-p17's final
-database, two threads) read the hold slack around the queue entries, which
-the alignment leaves late: from the queue entries to the ``mrsp_flit`` registers hold is
-+10.8 ps at FF (+68.3 ps at SS), and scan shifts between queue entries
-+10.5 ps at FF. Taking out the 26.9 ps balance buffer ahead of those groups,
+database, two threads) read the hold slack around the queue entries,
+which the alignment leaves late: from the queue entries to the
+``mrsp_flit`` registers hold is +10.8 ps at FF (+68.3 ps at SS), and scan
+shifts between queue entries +10.5 ps at FF. Taking out the 26.9 ps balance buffer ahead of those groups,
 20 to 22 ps late, would leave those paths below zero and bring hold buffers
 onto the ``mrsp_flit`` inputs, which are the top's setup-critical endpoints.
 A later data path narrows the hold of its inputs at FF (in flat-top-15
@@ -268,13 +270,19 @@ The data path's lead on the top's registers in the ECO's clock alignment
 (``PARTITION_CLOCK_LEAD``, ECO section of ``flow/llc_top/config.mk``) went
 from 50 to 35 ps. On top-p18 the top's paths into the data path had at
 least +45.3 ps of hold at FF on ``core_clk`` (+16.9 ps on ``ring_clk``, at
-the scan input ``scan_in[4]``) and its paths out of it at least
-+202 ps of setup at SS (probe dp1, ``flow/probes/llc_top_data_path_ports.tcl`` on top-p18's
-final database with its SPEF, two threads), and in flat-top-15 its inputs
-held by 31.1 ps and more at FF. ``make
-eco-llc_top`` on twelve threads, from top-p17's routed database again, with
-the build folder pointed at a copy of top-p18's (make found only the ECO's
-inputs changed); 1 hour 16 minutes with the report and GDS.
+the scan input ``scan_in[4]``) and its paths out of it at least +202 ps
+of setup at SS (probe dp1, ``flow/probes/llc_top_data_path_ports.tcl`` on
+top-p18's final database with its SPEF, two threads), and in flat-top-15
+its inputs held by 31.1 ps and more at FF. ``make eco-llc_top`` on twelve
+threads, from top-p17's routed database again, with the project's build
+link pointed at a copy of top-p18's build folder (make found only the ECO's
+inputs changed); 1 hour 16 minutes with the report and GDS. A first attempt
+that gave make another folder as ``BUILD_DIR`` found every stage's inputs
+changed, since the fingerprints hold the folder's path, and was stopped in
+the sub-bank's synthesis; through the linked partition folders it had
+rewritten the sub-bank's synthesis logs, its canonical RTLIL and its stage
+fingerprints in the build folder, and the fingerprints were computed again
+from the committed files (equal to what the sub-bank was built from).
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +335,7 @@ The layout checks, run as for top-p18 in ``build/checks19``, all exit 0
        slew limit (the worst ``_16368_/A1`` at 299.1 ps at SS). power
        190.35 mW, ir 1.89% on VDD and 1.79% on VSS, lvs, and drc (331 of
        the 1,653 windows; no violation, 448,485 markers in the 20 rules that
-       stock blocks break too); 39 minutes in all
+       stock blocks break too); 38 minutes in all
    * - check_ir_shares (with ``--run`` of sign-ts-14, sign-dp-14 and
        sign-top-16)
      - PASS: VDD 0.46% + 1.89% = 2.35%, VSS 0.63% + 1.79% = 2.42%, against 3%
